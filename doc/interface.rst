@@ -1,0 +1,229 @@
+.. ===========================================================================
+.. interface.rst  Junebug-MVR ports, streams, registers and resets
+.. ===========================================================================
+
+=============================
+Junebug-MVR interface
+=============================
+
+1. Ports
+========
+
+The block ``mvr`` has the ports of the following table. Stream ports follow
+AXI4-Stream and the APB ports follow APB3. A transfer on a stream takes
+place in a cycle of ``clk`` in which ``tvalid`` and ``tready`` are both 1.
+
+======================  ====  ======  =====================================  ======
+Port                    Dir   Width   Function                               Side
+======================  ====  ======  =====================================  ======
+``clk``                 in    1       core clock                             SW
+``rst_n``               in    1       core reset, active low                 west
+``s_axis_tvalid``       in    1       input beat valid                       west
+``s_axis_tready``       out   1       input beat accepted                    west
+``s_axis_tdata``        in    64      two candidate words                    west
+``s_axis_tlast``        in    1       last beat of a tile                    west
+``s_axis_tuser``        in    3       tile flags, see 2.2                    west
+``m_axis_tvalid``       out   1       output beat valid                      east
+``m_axis_tready``       in    1       output beat accepted                   east
+``m_axis_tdata``        out   64      decision word                          east
+``m_axis_tlast``        out   1       last beat of a tile                    east
+``apb_clk``             in    1       APB clock                              west
+``apb_rst_n``           in    1       APB reset, active low                  west
+``apb_psel``            in    1       select                                 west
+``apb_penable``         in    1       access phase                           west
+``apb_pwrite``          in    1       write                                  west
+``apb_paddr``           in    12      byte address                           west
+``apb_pwdata``          in    32      write data                             west
+``apb_prdata``          out   32      read data                              west
+``apb_pready``          out   1       access complete                        west
+``apb_pslverr``         out   1       access refused                         west
+``scan_en``             in    1       scan shift enable                      west
+``test_mode``           in    1       test mode, bypasses reset sync         west
+``scan_in``             in    16      scan chain inputs                      west
+``scan_out``            out   16      scan chain outputs                     east
+======================  ====  ======  =====================================  ======
+
+``scan_en``, ``test_mode`` and ``scan_in`` must be 0 in functional use.
+
+2. Input stream
+===============
+
+2.1 Tile format
+---------------
+
+An input tile is 1,024 beats: the 256 blocks in raster order (``b = row x
+32 + column``), four beats a block. Beat ``4b + j`` carries candidate ``2j``
+in bits 31:0 and candidate ``2j + 1`` in bits 63:32. The candidate word is
+given in the specification, section 2.1.
+
+2.2 Tile flags
+--------------
+
+``s_axis_tuser`` is read on a tile's first beat only, and must be 0 on the
+other beats, as the following table gives.
+
+=====  ===========================================================
+Bit    Meaning on the first beat
+=====  ===========================================================
+0      first tile of a strip (north messages are zero)
+1      last tile of a strip (rows 4 to 7 are padding)
+2      tile start: 1 on the first beat of every tile, 0 elsewhere
+=====  ===========================================================
+
+2.3 Framing
+-----------
+
+The loader frames tiles by ``s_axis_tuser[2]`` and by count.
+
+- After a core reset the loader discards every beat until one with
+  ``s_axis_tuser[2]`` at 1, which is taken as beat 0 of a tile.
+- Beat 1,023 completes a tile. The next beat must have ``s_axis_tuser[2]``
+  at 1. Beats without it are discarded until one has it.
+- A beat with ``s_axis_tuser[2]`` at 1 in the middle of a tile abandons the
+  partial tile and starts a new one at beat 0. The abandoned tile is never
+  processed.
+- ``s_axis_tlast`` must be 1 on beat 1,023 and 0 on every other beat. It
+  does not frame tiles.
+
+Each of the following counts one framing error: a beat discarded after a
+completed tile (once for each run of discarded beats), an abandoned partial
+tile, a beat 1,023 without ``s_axis_tlast``, and a beat other than 1,023
+with ``s_axis_tlast``. A framing error makes the next tile that finishes
+loading run as a strip's first tile (specification, section 4). Beats
+discarded after a core reset are not counted.
+
+2.4 Flow control
+----------------
+
+``s_axis_tready`` is 0 while the core is in reset, while the loader holds a
+word that the core's read of the same memory has delayed, and while both
+candidate memories hold tiles that the core has not finished. A beat that is
+being discarded is accepted.
+
+3. Output stream
+================
+
+An output tile is 256 beats, one per block in raster order, and
+``m_axis_tlast`` is 1 on block 255. The following table gives the decision
+word.
+
+========  ===================================================================
+Bits      Field
+========  ===================================================================
+2:0       chosen candidate index k
+11:3      chosen vector x (two's complement)
+19:12     chosen vector y (two's complement)
+31:20     decision sum T(k), 12 bits
+39:32     block index b
+47:40     tile number, modulo 256, counted from 0 after a core reset
+57:48     chosen candidate's match error
+62:58     chosen candidate's ambiguity score
+63        1 if the tile ran as a strip's first tile
+========  ===================================================================
+
+Once ``m_axis_tvalid`` is 1 the beat and its ``m_axis_tlast`` stay unchanged
+until accepted. ``m_axis_tvalid`` is 0 while the core is in reset.
+
+4. Registers
+============
+
+4.1 Map
+-------
+
+The registers sit in the ``apb_clk`` domain. The following table gives the
+map. An access to any other address, a write to a read-only register, and a
+write to WEIGHTS or APPLY while a transfer is pending, are refused:
+``apb_pslverr`` is 1, nothing changes, and a read returns 0.
+
+=======  ============  ====  ==================================================
+Offset   Name          Type  Content
+=======  ============  ====  ==================================================
+0x000    ID            RO    0x4D565231
+0x004    WEIGHTS       RW    w_amb (4:0), lambda (15:8), trunc (23:16)
+0x008    APPLY         RW    write 1 to bit 0 to transfer WEIGHTS to the core;
+                             bit 0 reads 1 while a transfer is pending
+0x00C    STATUS        RO    tiles finished (15:0), framing errors (23:16)
+0x010    CORE_WEIGHTS  RO    weights in the core's use, fields as WEIGHTS
+=======  ============  ====  ==================================================
+
+Unused bits read 0 and are ignored on writes. WEIGHTS resets to w_amb 4,
+lambda 16 and trunc 128, and the core's weights reset to the same values.
+
+The tile count in STATUS counts the tiles whose last output beat has left
+the block, and the error count counts framing errors. Both wrap, and both
+restart from 0 after a core reset.
+
+4.2 Access
+----------
+
+Every access completes in its first access-phase cycle (``apb_pready`` 1)
+once the APB side is out of reset. ``apb_pready`` is 0 while ``apb_rst_n``
+or its synchronized copy is low, and an access then waits.
+
+4.3 Transfers between the clocks
+--------------------------------
+
+A write of 1 to APPLY copies WEIGHTS into a held transfer register and
+raises a request, which crosses to ``clk`` through a two-flop synchronizer.
+The core captures the held word and acknowledges, and the request and
+acknowledge then return to 0 (four-phase handshake). APPLY reads 1 from the
+write until the acknowledge has returned to 0 on the APB side. The new
+weights apply from the next tile start (specification, section 5.5).
+
+STATUS and CORE_WEIGHTS are sent from the core by the same handshake in the
+other direction, repeated continuously. Each field is taken from one held
+word, so a read returns the old word or the new one, never a mix.
+
+4.4 Requests that meet
+----------------------
+
+The following table gives the outcome where two requests meet on one
+register or resource.
+
+==================================================  ==========================================
+Case                                                Outcome
+==================================================  ==========================================
+WEIGHTS or APPLY write while a transfer is pending  refused with ``apb_pslverr``, no change
+APPLY write of 1 with bit 0 already pending         refused with ``apb_pslverr``
+STATUS read while a new status word arrives         old or new word whole, order free
+Core read and loader write on one candidate memory  core read first, loader word waits
+Output stall and input stall in the same cycle      one stall, same outcome as either
+Weight transfer completing in a tile's first cycle  applies from the tile after
+==================================================  ==========================================
+
+5. Resets
+=========
+
+5.1 Core reset alone
+--------------------
+
+``rst_n`` low returns every control register of the ``clk`` domain to its
+reset value. In flight tiles and output beats are lost. ``s_axis_tready``
+and ``m_axis_tvalid`` are 0 from the assertion until the synchronized reset
+has been released. Afterwards the loader discards input until a beat with
+``s_axis_tuser[2]`` at 1, the first tile runs as a strip's first tile, the
+edge-memory slot base is 0, the tile number and the status counts restart
+from 0, and the core uses the reset weights until software writes APPLY
+again. The APB registers keep their values. A weight transfer in flight
+completes, and the core may or may not have taken its word.
+
+5.2 APB reset alone
+-------------------
+
+``apb_rst_n`` low returns the APB registers to their reset values and drops
+a pending request. ``apb_pready`` is 0 until the synchronized reset has
+been released. The core keeps its weights and goes on working. A transfer
+in flight either completes before the reset or is dropped, so the core ends
+with either its old weights or the new ones; CORE_WEIGHTS tells which.
+
+5.3 Minimum length
+------------------
+
+Both clocks must run while a reset is asserted. Each reset must stay low for
+at least 40 ns (8 ``apb_clk`` cycles and 45 ``clk`` cycles). That covers the
+two synchronizer stages and one register of each handshake in the other
+domain, so that the other side has seen a request or acknowledge return to 0
+before the reset ends. A shorter reset can leave a handshake waiting.
+
+An access may start in the first cycle after a reset ends. It waits (APB)
+or is not accepted (streams) until the synchronized reset has been released.
