@@ -1,0 +1,168 @@
+.. ===========================================================================
+.. design_review.rst  Review findings of the plan and their tests
+.. ===========================================================================
+
+=============================
+Junebug-MVR design review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it,
+each working concrete cases through it. The plan was then fixed. The
+following table lists every finding with its failing case, its severity, the
+fix, and the bench run or flow run that covers it. Bench runs are named by
+their plusargs (``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The kit's SRAM models merge a write into the old word, so a message
+       rewritten with fewer ones (0x05, then 0x02) reads back 0x07.
+     - high
+     - Own behavioural model of all three macros: a write replaces the word,
+       read data unknown after ``ce_in`` low.
+     - ``test=workload`` (six tiles over both candidate memories, three
+       iterations over the message memories), ``test=weights``
+   * - R2
+     - W at column 0 and E at column 31 are never written, so power-up
+       contents enter column 0's recurrence in the first down pass.
+     - medium
+     - Forced zeros by position and by iteration (specification 3.3).
+     - every run in four-state simulation from unknown memories, with no
+       unknown output bit; ``test=workload`` over stale memories
+   * - R3
+     - The left and up passes read the message that the target sent.
+     - medium
+     - Access table corrected, the belief leaves out the target's side.
+     - every matched run (model and RTL agree on distinct messages in every
+       direction)
+   * - R4
+     - A message written at slot plus 6 meets the next pass's first read at
+       a 7-stage recurrence.
+     - medium
+     - Write in the cycle after the message register, and one idle cycle
+       for each stage beyond 6 at each reading boundary.
+     - RTL assertion of one access per memory per cycle, ``FIGURE
+       tile_cycles`` of ``test=workload``
+   * - R5
+     - The decision pass's last slots need two data costs in one cycle.
+     - medium
+     - The decision unit has its own data-cost logic.
+     - ``test=workload`` (back-to-back tiles with no gap)
+   * - R6
+     - The input stall also stopped the loader, so a tile that was short of
+       its last beats could never complete.
+     - high
+     - The loader and ``s_axis_tready`` are off the stall, and a core read
+       takes the memory port ahead of the loader.
+     - ``test=stalls,seed=2`` (gaps at the last beats of a tile and during
+       row-7 slots)
+   * - R7
+     - The next tile's column 0 was read before it had arrived.
+     - high
+     - Core reads of the next tile are guarded, and a tile starts only once
+       loaded in full (specification 5.3).
+     - ``test=stalls,seed=2``, ``test=strip``
+   * - R8
+     - A stall lost the two SRAM reads in flight.
+     - medium
+     - A hold register per read port catches ``rd_out`` in the first stall
+       cycle.
+     - ``test=stalls,seed=2`` (single-cycle backpressure at every cycle
+       position of a pass)
+   * - R9
+     - A core reset in mid-strip left the loader out of step and the edge
+       memory stale.
+     - medium
+     - After a core reset the loader discards up to the next start marker,
+       and the first tile runs as a strip's first.
+     - ``test=core_reset``
+   * - R10
+     - The message clip and the belief saturation can never act.
+     - medium
+     - Both kept, bounds derived (specification 2.3), asserted in the RTL,
+       excluded from coverage with that reason.
+     - ``test=extremes`` (message 255 and belief 1,788 reached)
+   * - R11
+     - The cross-lane minimum as a three-level tree takes about 1,080 ps.
+     - high
+     - All-pairs compares with a one-hot select, or two stages.
+     - placed timing at SS (runs/)
+   * - R12
+     - The channel between the candidate memories was all halo.
+     - medium
+     - A channel of about 27 um, or 2-um halos inside it.
+     - floorplan check and legal placement (runs/)
+   * - R13
+     - The lanes were underestimated, and the edge write buffer was missing.
+     - medium
+     - Estimates corrected, ``CANDIDATES`` set at the first synthesis.
+     - first synthesis cell counts (runs/)
+   * - R14
+     - The SRAM hold budget had its sign reversed.
+     - medium
+     - One hold buffer a pin with a balanced SRAM clock, and the SRAM clock
+       no later than the registers that feed it.
+     - hold at FF into the SRAM pins after the clock tree (not yet run)
+
+2. Second review
+================
+
+A second review of the plan worked five more cases through it. The
+following table lists them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The field's last tile waits in its decision pass for the next field's
+       first tile, because the prefetch of the next tile's column 0 raised
+       the input stall.
+     - high
+     - The decision prefetch never stalls. If the next tile is not loaded,
+       the decision pass finishes and drains first (specification 5.3).
+     - ``test=strip`` (last tile with nothing after it)
+   * - S2
+     - A tile whose row 7 is not yet loaded starts, and its right pass reads
+       an older tile's candidates at block 225.
+     - high
+     - A tile starts only once all 256 blocks are written.
+     - ``test=strip`` (next tile held just short of blocks 224 and 255)
+   * - S3
+     - In a strip's last tile the padding rows 4 to 7 send messages into the
+       picture's bottom row 3.
+     - medium
+     - S at row 3 is zero in a strip's last tile, in the specification and
+       the model.
+     - ``test=strip`` (padding contents changed, rows 0 to 3 unchanged)
+   * - S4
+     - New weights taken at the tile switch mix two weights in one tile,
+       because the next tile's first data costs are made during the
+       decision pass.
+     - medium
+     - Weights are taken just before the next tile's first source read, and
+       the decision unit keeps its own copy of ``w_amb`` (specification
+       5.5).
+     - ``test=weights``
+   * - S5
+     - After a reset the loader cannot tell a tile's first beat, so it
+       either loses the first tile or misframes one.
+     - medium
+     - ``s_axis_tuser[2]`` marks every tile's first beat, and the loader
+       discards beats until it after every core reset.
+     - ``test=core_reset``, ``test=malformed``
