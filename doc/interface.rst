@@ -88,9 +88,11 @@ The loader frames tiles by ``s_axis_tuser[2]`` and by count.
 Each of the following counts one framing error: a beat discarded after a
 completed tile (once for each run of discarded beats), an abandoned partial
 tile, a beat 1,023 without ``s_axis_tlast``, and a beat other than 1,023
-with ``s_axis_tlast``. A framing error makes the next tile that finishes
-loading run as a strip's first tile (specification, section 4). Beats
-discarded after a core reset are not counted.
+with ``s_axis_tlast``. ``s_axis_tlast`` is judged only on beats taken into
+a tile, and a tile with an error on its own beats, its completing beat
+included, runs as a strip's first tile, as does the next tile to complete
+after any other framing error (specification, section 4). Beats discarded
+after a core reset are not counted.
 
 2.4 Flow control
 ----------------

@@ -213,7 +213,8 @@ following holds. Otherwise it uses the edge messages of the tile before it.
 - It is the first tile loaded completely after a core reset.
 - The tile before it was a strip's last tile.
 - A framing error (``doc/interface.rst``, section 2.3) was seen after the
-  tile before it finished loading and before this tile finished loading.
+  tile before it finished loading and up to and including this tile's
+  completing beat.
 
 A tile is a strip's last tile when ``s_axis_tuser[1]`` was 1 on its first
 beat.
@@ -278,7 +279,10 @@ tile has finished loading by the time the decision pass reaches its
 prefetch slots, its column 0 is read there and the next tile follows with no
 gap. Otherwise the decision pass runs to its end and its output drains; the
 core then waits, reads column 0 once the tile has loaded, and starts it.
-An input that stops never holds a complete tile's output inside the block.
+The decision pass never waits for input, so a strip's last tile always
+leaves the block completely. Any other tile waits in its first down pass
+for the next tile's row 0 (section 5.4), so the estimator must send the
+next tile of a strip.
 
 5.4 Stall
 ---------
