@@ -201,13 +201,15 @@ Weight transfer completing in a tile's first cycle  applies from the tile after
 
 ``rst_n`` low returns every control register of the ``clk`` domain to its
 reset value. In flight tiles and output beats are lost. ``s_axis_tready``
-and ``m_axis_tvalid`` are 0 from the assertion until the synchronized reset
-has been released. Afterwards the loader discards input until a beat with
+and ``m_axis_tvalid`` are 0 from the first ``clk`` edge after the assertion
+until the synchronized reset has been released. Afterwards the loader discards input until a beat with
 ``s_axis_tuser[2]`` at 1, the first tile runs as a strip's first tile, the
 edge-memory slot base is 0, the tile number and the status counts restart
-from 0, and the core uses the reset weights until software writes APPLY
-again. The APB registers keep their values. A weight transfer in flight
-completes, and the core may or may not have taken its word.
+from 0, and the core uses the reset weights until the next transfer. The
+APB registers keep their values. A weight transfer in flight completes, and
+the core may or may not have taken its word. A transfer still pending when
+the core reset ends, an APPLY written during the reset included, is taken
+once the reset ends.
 
 5.2 APB reset alone
 -------------------
@@ -216,7 +218,14 @@ completes, and the core may or may not have taken its word.
 a pending request. ``apb_pready`` is 0 until the synchronized reset has
 been released. The core keeps its weights and goes on working. A transfer
 in flight either completes before the reset or is dropped, so the core ends
-with either its old weights or the new ones; CORE_WEIGHTS tells which.
+with either its old weights or the new ones. STATUS and CORE_WEIGHTS read
+their reset values (0 and the reset weights) until the first status word
+after the reset arrives, 3 ``apb_clk`` cycles after ``apb_pready`` rises.
+CORE_WEIGHTS then tells which weights the core holds.
+
+``apb_pready`` falls as soon as ``apb_rst_n`` falls, because the reset
+synchronizer clears asynchronously. The APB master must be in reset at the
+same time, as it is when both share ``apb_rst_n``.
 
 5.3 Minimum length
 ------------------

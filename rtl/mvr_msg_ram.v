@@ -1,0 +1,23 @@
+// ============================================================================
+// mvr_msg_ram.v  Message memory wrapper, 256 x 64
+// ============================================================================
+
+module mvr_msg_ram (
+  input         clk,
+  input         ce,
+  input         we,
+  input  [7:0]  addr,
+  input  [63:0] wdata,
+  output [63:0] rdata
+);
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
