@@ -145,11 +145,13 @@ Offset   Name          Type  Content
 0x008    APPLY         RW    write 1 to bit 0 to transfer WEIGHTS to the core;
                              bit 0 reads 1 while a transfer is pending
 0x00C    STATUS        RO    tiles finished (15:0), framing errors (23:16)
-0x010    CORE_WEIGHTS  RO    weights in the core's use, fields as WEIGHTS
+0x010    CORE_WEIGHTS  RO    last set transferred to the core, fields as WEIGHTS
 =======  ============  ====  ==================================================
 
 Unused bits read 0 and are ignored on writes. WEIGHTS resets to w_amb 4,
 lambda 16 and trunc 128, and the core's weights reset to the same values.
+The core takes the set that CORE_WEIGHTS shows into use at its next tile
+start (specification, section 5.5).
 
 The tile count in STATUS counts the tiles whose last output beat has left
 the block, and the error count counts framing errors. Both wrap, and both
@@ -201,8 +203,8 @@ Weight transfer completing in a tile's first cycle  applies from the tile after
 
 ``rst_n`` low returns every control register of the ``clk`` domain to its
 reset value. In flight tiles and output beats are lost. ``s_axis_tready``
-and ``m_axis_tvalid`` are 0 from the first ``clk`` edge after the assertion
-until the synchronized reset has been released. Afterwards the loader discards input until a beat with
+and ``m_axis_tvalid`` are 0 from the assertion until the synchronized reset
+has been released, because both follow the asynchronously asserted reset. Afterwards the loader discards input until a beat with
 ``s_axis_tuser[2]`` at 1, the first tile runs as a strip's first tile, the
 edge-memory slot base is 0, the tile number and the status counts restart
 from 0, and the core uses the reset weights until the next transfer. The

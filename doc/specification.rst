@@ -404,9 +404,11 @@ has no scan flop with an asynchronous reset. Only control state is reset. In
 each reset's minimum length are given in ``doc/interface.rst``, section 5.
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift`` (both
-1, both clocks at 5.0 ns). Scan uses 16 chains of at most about 500 flops,
-each within one clock domain, with chain 15 for ``apb_clk``. ASAP7's scan
-flop has only an inverted output, so each chain inverts. Clock-gate test
+1, both clocks at 5.0 ns). Scan uses 16 chains, each within one clock
+domain, with chain 15 for ``apb_clk``. The core's 8,785 flops at K = 8 fill
+chains 0 to 14 with at most 600 flops each, and chain 15 holds the APB
+domain's flops. ASAP7's scan flop has only an inverted output, so a chain
+inverts once for each of its flops. Clock-gate test
 enables are tied to ``scan_en``.
 
 8. Targets
