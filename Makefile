@@ -1,0 +1,98 @@
+# ============================================================================
+# Makefile  Build of mvr from RTL to the placed design
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+DESIGN    := mvr
+BUILD     := build/$(DESIGN)
+RTL       := $(sort $(wildcard rtl/*.v rtl/*.sv))
+SDC_FUNC  := constraints/mvr_func.sdc
+SDC_SHIFT := constraints/mvr_shift.sdc
+SETTINGS  := flow/settings.tcl
+
+.PHONY: all synth floorplan scan pdn place picture equiv early check-floorplan check-place ci-flow FORCE
+
+all: place picture
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage's stamp holds the hashes of its inputs and is rewritten only when
+# one of them changes, so a stage is redone for new content, not a new date.
+STAMP_synth     := $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
+STAMP_floorplan := $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS)
+STAMP_scan      := $(BUILD)/floorplan.odb flow/scan_swap.tcl $(SETTINGS)
+STAMP_pdn       := $(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS)
+STAMP_place     := $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC)
+STAMP_picture   := $(BUILD)/place.def flow/picture.tcl
+STAMP_equiv     := $(BUILD)/place.v $(RTL) $(EQUIV_INPUTS)
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v
+$(BUILD)/scan.stamp:      $(BUILD)/floorplan.odb
+$(BUILD)/pdn.stamp:       $(BUILD)/scan.odb
+$(BUILD)/place.stamp:     $(BUILD)/pdn.odb
+$(BUILD)/picture.stamp:   $(BUILD)/place.def
+$(BUILD)/equiv.stamp:     $(BUILD)/place.v
+
+$(BUILD)/%.stamp: FORCE
+	@mkdir -p $(BUILD)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(STAMP_$*); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call run_synthesis,$(BUILD),$(SDC_FUNC),$(RTL)) 2>&1 | tee $(BUILD)/synth.log
+
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.stamp
+	$(call run_layout,$(BUILD),flow/floorplan.tcl) 2>&1 | tee $(BUILD)/floorplan.log
+
+scan: $(BUILD)/scan.odb
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	$(call run_layout,$(BUILD),flow/scan_swap.tcl) 2>&1 | tee $(BUILD)/scan.log
+
+pdn: $(BUILD)/pdn.odb
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(call run_layout,$(BUILD),flow/pdn.tcl) 2>&1 | tee $(BUILD)/pdn.log
+
+place: $(BUILD)/place.odb
+$(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.stamp
+	$(call run_layout,$(BUILD),flow/place.tcl) 2>&1 | tee $(BUILD)/place.log
+
+picture: $(BUILD)/place.png
+$(BUILD)/place.png: $(BUILD)/picture.stamp
+	$(call run_picture,$(BUILD),flow/picture.tcl) 2>&1 | tee $(BUILD)/picture.log
+
+equiv: $(BUILD)/equiv/report.json
+$(BUILD)/equiv/report.json: $(BUILD)/equiv.stamp
+	$(call run_equivalence,$(BUILD)/equiv,$(BUILD)/place.v,$(BUILD)/stages,$(RTL)) 2>&1 | tee $(BUILD)/equiv.log
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(BUILD)/place.odb
+	$(call run_layout,$(BUILD),flow/check_floorplan.tcl) 2>&1 | tee $(BUILD)/check_floorplan.log
+
+# Endpoints, constraint names, macros and supplies of the placed design, in
+# both modes
+check-place: $(BUILD)/place.odb
+	FLOW_SDC=$(SDC_FUNC) $(call run_layout,$(BUILD),flow/check_place.tcl) 2>&1 | tee $(BUILD)/check_place_func.log
+	FLOW_SDC=$(SDC_SHIFT) $(call run_layout,$(BUILD),flow/check_place.tcl) 2>&1 | tee $(BUILD)/check_place_shift.log
+
+# Constraints and taps of the placed design in every mode and corner
+early: $(BUILD)/place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/early --early $(BUILD)/place.def
+
+ci-flow: check-place check-floorplan

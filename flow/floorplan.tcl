@@ -1,0 +1,226 @@
+# ============================================================================
+# floorplan.tcl  Outline, macros, rows, taps and pins of mvr
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_lefs
+read_views
+read_verilog $build_dir/synth.v
+link_design mvr
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The core holds the synthesized cells and the macros at the starting
+# utilization, as a rectangle of the given aspect, on whole rows and sites.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $core_site] ne "NULL"} {
+        set site [$lib findSite $core_site]
+    }
+}
+set row_height  [expr {[$site getHeight] / double($dbu)}]
+set site_width  [expr {[$site getWidth] / double($dbu)}]
+set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$core_margin + $core_width}]
+set core_top    [expr {$core_margin + $core_height}]
+
+initialize_floorplan \
+    -site      $core_site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "floorplan: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.4f" \
+    $core_width $core_height $cell_area $macro_area \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Macros by master, in name order
+proc macros_of {master} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -index 0 $found] { lindex $pair 1 }]
+}
+
+proc message_memory {direction} {
+    foreach inst [macros_of fakeram_256x64] {
+        if {[regexp "u_msg_mem_${direction}\[./\]" [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no message memory for direction $direction"
+}
+
+# Every fakeram has its pins on the left edge in R0. MY turns them east, and
+# MX keeps them west with the read data on the upper half.
+proc place_memory {inst x y orientation} {
+    set x [expr {round($x / $::site_width) * $::site_width}]
+    set y [expr {$::core_bottom + round(($y - $::core_bottom) / $::row_height) * $::row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+proc macro_width  {inst} { expr {[[$inst getMaster] getWidth]  / double($::dbu)} }
+proc macro_height {inst} { expr {[[$inst getMaster] getHeight] / double($::dbu)} }
+
+# Candidate memories side by side at the west end, pins facing their channel
+lassign [macros_of fakeram7_256x256] cand_west cand_east
+set cand_bottom [expr {($core_bottom + $core_top - [macro_height $cand_west]) / 2}]
+set cand_east_x [expr {$core_left + [macro_width $cand_west] + $cand_channel}]
+place_memory $cand_west $core_left    $cand_bottom MY
+place_memory $cand_east $cand_east_x  $cand_bottom R0
+
+# Message memories along the north and south edges, east of the candidate
+# memories, pins facing west towards the belief adder
+set column_x [expr {$cand_east_x + [macro_width $cand_east] + $message_gap}]
+foreach {north south} {n w s e edge {}} {
+    if {$north eq "edge"} {
+        set north_inst [lindex [macros_of fakeram7_128x64] 0]
+    } else {
+        set north_inst [message_memory $north]
+    }
+    place_memory $north_inst $column_x [expr {$core_top - [macro_height $north_inst]}] R0
+    if {$south ne ""} {
+        place_memory [message_memory $south] $column_x $core_bottom MX
+    }
+    set column_x [expr {$column_x + [macro_width $north_inst] + $message_gap}]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# Each macro keeps a halo free of rows, wider on its pin edge. The rows are
+# cut here because tapcell's own cut takes one halo for every side, and a
+# placement blockage over the rows would sit on the taps.
+proc keep_out {inst} {
+    set box    [$inst getBBox]
+    set left   [expr {[$box xMin] / double($::dbu) - $::macro_halo}]
+    set right  [expr {[$box xMax] / double($::dbu) + $::macro_halo}]
+    set bottom [expr {[$box yMin] / double($::dbu) - $::macro_halo}]
+    set top    [expr {[$box yMax] / double($::dbu) + $::macro_halo}]
+    if {[$inst getOrient] in {MY R180}} {
+        set right [expr {[$box xMax] / double($::dbu) + $::macro_pin_halo}]
+    } else {
+        set left [expr {[$box xMin] / double($::dbu) - $::macro_pin_halo}]
+    }
+    return [lmap edge [list $left $bottom $right $top] { expr {round($edge * $::dbu)} }]
+}
+
+# The pieces {start end} of a row that lie outside every keep-out
+proc free_pieces {row keep_outs} {
+    set box   [$row getBBox]
+    set width [[$row getSite] getWidth]
+    set free  [list [list [$box xMin] [$box xMax]]]
+    foreach area $keep_outs {
+        lassign $area left bottom right top
+        if {$bottom >= [$box yMax] || $top <= [$box yMin]} continue
+        set pieces {}
+        foreach piece $free {
+            lassign $piece start end
+            set before [expr {min($end, $start + ($left - $start) / $width * $width)}]
+            set after  [expr {max($start, $start + ($right - $start + $width - 1) / $width * $width)}]
+            if {$before > $start} {
+                lappend pieces [list $start $before]
+            }
+            if {$after < $end} {
+                lappend pieces [list $after $end]
+            }
+        }
+        set free $pieces
+    }
+    return $free
+}
+
+set keep_outs [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    keep_out $inst
+}]
+
+foreach row [$block getRows] {
+    set box    [$row getBBox]
+    set pieces [free_pieces $row $keep_outs]
+    if {$pieces eq [list [list [$box xMin] [$box xMax]]]} continue
+
+    set name     [$row getName]
+    set row_site [$row getSite]
+    set width    [$row_site getWidth]
+    set orient   [$row getOrient]
+    set y        [$box yMin]
+    odb::dbRow_destroy $row
+    set count 0
+    foreach piece $pieces {
+        lassign $piece start end
+        set sites [expr {($end - $start) / $width}]
+        odb::dbRow_create $block ${name}_[incr count] $row_site $start $y $orient HORIZONTAL $sites $width
+    }
+}
+
+tapcell \
+    -distance       $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master  $tap_master \
+    -halo_width_x   0 \
+    -halo_width_y   0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The west edge takes pins only beside the candidate memories, not behind them.
+set west_low  [list [expr {$core_bottom + 1.0}] [expr {$cand_bottom - $macro_halo}]]
+set west_high [list [expr {$cand_bottom + [macro_height $cand_west] + $macro_halo}] [expr {$core_top - 1.0}]]
+
+# Core clock at the southwest corner
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {$core_bottom + 0.5}]] -force_to_die_boundary
+
+set_io_pin_constraint -region left:[join $west_low -] -pin_names \
+    [get_ports {rst_n s_axis_*}]
+set_io_pin_constraint -region left:[join $west_high -] -pin_names \
+    [get_ports {apb_* scan_en test_mode scan_in*}]
+set_io_pin_constraint -region right:* -pin_names \
+    [get_ports {m_axis_* scan_out*}]
+
+place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_along
+
+# ----------------------------------------------------------------------------
+# Routing layers and checkpoint
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+
+write_db  $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

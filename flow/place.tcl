@@ -1,0 +1,79 @@
+# ============================================================================
+# place.tcl  Global placement, scan chains, repair and legal placement
+# ============================================================================
+
+source flow/settings.tcl
+source flow/scan_stitch.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_views
+read_db $build_dir/pdn.odb
+read_timing
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+stitch_scan_chains $build_dir/scan_chains.rpt
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# scan_en is held by case analysis, so its net needs -case_ports to get the
+# buffer tree that shift mode relies on.
+repair_design -case_ports
+detailed_placement
+
+# Timing is repaired on the legal placement, since legalizing moves cells far
+# enough to undo a repair made on the global one.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and checkpoint
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/place_hold.rpt
+check_setup -verbose > $build_dir/place_check_setup.rpt
+
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+set summary [open $build_dir/place_summary.rpt w]
+puts $summary [format "setup_wns_ps        %.1f" [worst_slack -max]]
+puts $summary [format "setup_tns_ps        %.1f" [total_negative_slack -max]]
+puts $summary [format "hold_worst_ps       %.1f" [worst_slack -min]]
+puts $summary [format "cells               %d"   $cells]
+puts $summary [format "cell_area_um2       %.1f" $cell_area]
+puts $summary [format "core_area_um2       %.1f" $core_area]
+close $summary
+report_design_area
+
+write_db      $build_dir/place.odb
+write_def     $build_dir/place.def
+write_verilog -remove_cells {TAPCELL*} $build_dir/place.v
