@@ -1,0 +1,41 @@
+# ============================================================================
+# tools.mk  Commands that run each stage of the flow
+# ============================================================================
+
+THREADS ?= 4
+
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS     := $(foreach vt,RVT LVT SLVT, \
+                   $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+                   $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                 $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,$(PLATFORM_LIBS)/$(macro).lib)
+
+# Versions, which also go into the stage stamps
+TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(1) build folder, $(2) SDC, $(3) RTL files
+run_synthesis = gatesyn tools/synth.tcl $(1) $(2) $(3)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# $(1) build folder, $(2) stage script
+run_layout = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) laypnr -exit $(2)
+
+# The layout tool draws no picture, so OpenROAD reads the DEF for it.
+# $(1) build folder, $(2) picture script
+run_picture = FLOW_BUILD=$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(2)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_INPUTS := tools/eqcheck/run.sh tools/eqcheck/job.yaml tools/eqcheck/drop_port.tcl
+
+# $(1) work folder, $(2) netlist, $(3) synthesis stages, $(4) RTL files
+run_equivalence = tools/eqcheck/run.sh $(1) $(2) $(3) $(THREADS) $(SLOW_LIBS) -- $(4)
