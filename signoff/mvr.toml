@@ -6,7 +6,7 @@ include = "signoff/mvr.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/mvr/synth/mvr.v"
+synth = "build/mvr/synth.v"
 def   = "build/mvr/final/mvr.def"
 gds   = "build/mvr/final/mvr.gds"
 
