@@ -15,7 +15,7 @@ SDC_FUNC  := constraints/mvr_func.sdc
 SDC_SHIFT := constraints/mvr_shift.sdc
 SETTINGS  := flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place picture equiv early check-floorplan check-place ci-flow FORCE
+.PHONY: all synth floorplan scan pdn place picture equiv early check-floorplan check-place ci-flow ci-sim ci FORCE
 
 all: place picture
 
@@ -96,3 +96,23 @@ early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/early --early $(BUILD)/place.def
 
 ci-flow: check-place check-floorplan
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# RTL checks of the sign-off command: lock, design, bench and mutants
+ci-sim:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-ci --only lock,design,bench,mutants
+
+CI_STEPS := ci-sim ci-flow equiv early
+
+# Every step runs, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,47 @@
+.. ===========================================================================
+.. runs.rst  Table of implementation runs of mvr
+.. ===========================================================================
+
+=====================
+Junebug-MVR runs
+=====================
+
+1. Runs
+=======
+
+The following table lists every run of the flow on the full-size design, in
+order. Timing is at SS with scan flops, clock gates, 5% OCV and 27 ps
+setup uncertainty. Before the clock tree, clocks are ideal. Overflow is the
+placer's, DRC the router's count, and area the standard-cell area.
+
+=====  ============  ==========  ========  =========  ========  ========  =====  ==========  ===============================
+Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)  Record
+=====  ============  ==========  ========  =========  ========  ========  =====  ==========  ===============================
+1      placement     50,101      -21.7     -32.6      -5.3      0.099     n/a    7,871.9     ``001_first_placement.rst``
+2      placement     50,101      -5.5      -7.1       -5.3      n/a       n/a    7,888.4     ``001_first_placement.rst``
+3      placement     45,721      -99.4     -115.7     -7.3      0.099     n/a    7,770.3     ``002_lane_pairs.rst``
+4      placement     45,651      -2.7      -2.7       -5.3      0.099     n/a    7,753.6     ``002_lane_pairs.rst``
+5      placement     44,561      -62.9     -329.3     -6.5      n/a       n/a    7,705.6     ``003_synthesis_margin.rst``
+6      placement     44,561      -11.1     -12.7      -4.4      0.100     n/a    7,762.9     ``003_synthesis_margin.rst``
+7      placement     46,539      -56.2     -179.1     -6.9      0.099     n/a    7,823.1     ``004_repair_order.rst``
+8      placement     46,539      +41.4     0          -6.9      0.099     n/a    7,837.7     ``004_repair_order.rst``
+9      placement     46,391      +41.4     0          -5.7      0.100     n/a    7,798.9     ``004_repair_order.rst``
+=====  ============  ==========  ========  =========  ========  ========  =====  ==========  ===============================
+
+Hold before the clock tree is shown for reference only, since the tree and
+its hold repair follow. DRC is not applicable before routing.
+
+2. Size
+=======
+
+The following table gives the cell count of the first synthesis at each
+value of ``CANDIDATES`` (SS, RVT and LVT, registers kept). K = 8 comes
+nearest the 50,000-cell plan and stays.
+
+===========  ========  ==========  ===========
+CANDIDATES   Cells     Registers   Clock gates
+===========  ========  ==========  ===========
+6            32,181    6,775       187
+7            39,069    7,808       215
+8            47,651    8,785       233
+===========  ========  ==========  ===========
