@@ -7,6 +7,8 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tb/bench.mk
+include tools/poppy.mk
 
 DESIGN    := mvr
 BUILD     := build/$(DESIGN)
