@@ -24,7 +24,7 @@ POPPY_FLAGS := --top mvr_tb --seed $(POPPY_SEED) --threads 1 --build-threads $(P
 $(POPPY_FILES): $(BENCH_SOURCES)
 	mkdir -p $(POPPY_BUILD)
 	printf '%s\n' $(BENCH_SOURCES) > $@
-	printf -- '-v %s\n' $(CELL_MODELS) >> $@
+	printf -- '-v %s\n' $(BENCH_CELLS) >> $@
 
 # ----------------------------------------------------------------------------
 # Run each and all
