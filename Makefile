@@ -19,7 +19,7 @@ SETTINGS  := flow/settings.tcl
 
 .PHONY: all synth floorplan scan pdn place picture equiv early check-floorplan check-place ci-flow ci-sim ci FORCE
 
-all: place picture
+all: handoff picture
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -98,6 +98,13 @@ early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/early --early $(BUILD)/place.def
 
 ci-flow: check-place check-floorplan
+
+# ----------------------------------------------------------------------------
+# Clock tree to hand-off, and the project's own checks
+# ----------------------------------------------------------------------------
+
+include flow/backend.mk
+include checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -94,10 +94,13 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# The reset ports count from their own clock, and each bound below replaces
-# a budget.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb  0 [get_ports apb_rst_n]
+# The reset ports have no budget and count from their own ideal clock edge,
+# not from the tree's mean arrival. The asserted reset also clears
+# s_axis_tready, m_axis_tvalid and apb_pready through the synchronizers'
+# asynchronous clear, and the bound below then measures that port-to-port
+# path without the tree's latency at the input.
+set_input_delay 0 -clock clk     [get_ports rst_n]
+set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
 
 # The core reset asserts asynchronously and releases through its synchronizer,
 # so its port path is bounded to one clk period instead of a budget.

@@ -86,10 +86,28 @@ proc message_memory {direction} {
 
 # Every fakeram has its pins on the left edge in R0. MY turns them east, and
 # MX keeps them west with the read data on the upper half.
+# The memories' pins are M4 stubs. A row-aligned memory leaves them off the
+# M4 tracks and the router finds no access to them, so each memory is moved
+# by less than half a pitch until its clock pin sits on a track.
+set pin_grid   [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set pin_tracks [lrange [$pin_grid getGridY] 0 1]
+set pin_offset [lindex $pin_tracks 0]
+set pin_pitch  [expr {[lindex $pin_tracks 1] - $pin_offset}]
+
 proc place_memory {inst x y orientation} {
     set x [expr {round($x / $::site_width) * $::site_width}]
     set y [expr {$::core_bottom + round(($y - $::core_bottom) / $::row_height) * $::row_height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+    set pin    [[$inst findITerm clk] getBBox]
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set shift  [expr {($::pin_offset - $centre) % $::pin_pitch}]
+    if {$shift > $::pin_pitch / 2} {
+        set shift [expr {$shift - $::pin_pitch}]
+    }
+    lassign [$inst getLocation] left bottom
+    $inst setPlacementStatus PLACED
+    $inst setLocation $left [expr {$bottom + $shift}]
     $inst setPlacementStatus FIRM
 }
 
@@ -104,7 +122,9 @@ place_memory $cand_west $core_left    $cand_bottom MY
 place_memory $cand_east $cand_east_x  $cand_bottom R0
 
 # Message memories along the north and south edges, east of the candidate
-# memories, pins facing west towards the belief adder
+# memories, pins facing west towards the belief adder. Each stands one halo
+# off the core edge, because flush against it the pins at its outer corner
+# overflowed global routing by one track.
 set column_x [expr {$cand_east_x + [macro_width $cand_east] + $message_gap}]
 foreach {north south} {n w s e edge {}} {
     if {$north eq "edge"} {
@@ -112,9 +132,9 @@ foreach {north south} {n w s e edge {}} {
     } else {
         set north_inst [message_memory $north]
     }
-    place_memory $north_inst $column_x [expr {$core_top - [macro_height $north_inst]}] R0
+    place_memory $north_inst $column_x [expr {$core_top - $macro_halo - [macro_height $north_inst]}] R0
     if {$south ne ""} {
-        place_memory [message_memory $south] $column_x $core_bottom MX
+        place_memory [message_memory $south] $column_x [expr {$core_bottom + $macro_halo}] MX
     }
     set column_x [expr {$column_x + [macro_width $north_inst] + $message_gap}]
 }

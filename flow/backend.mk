@@ -1,0 +1,87 @@
+# ============================================================================
+# backend.mk  Clock tree, routing, ECO, final files and hand-off views
+# ============================================================================
+
+# Included by the Makefile after its stages, whose BUILD, SETTINGS, SDC_FUNC,
+# stamp rule and run_layout it uses.
+
+BACKEND_SETTINGS := flow/backend_settings.tcl
+FINAL            := $(BUILD)/final
+HANDOFF          := $(BUILD)/handoff
+PLATFORM         := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE       ?= python3
+
+# Detailed routing runs with its own pinned thread count, 8 on a machine
+# that runs nothing else.
+ROUTE_THREADS ?= 4
+
+.PHONY: cts route eco finish gds handoff
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+LAYOUT_INPUTS := $(SETTINGS) $(BACKEND_SETTINGS) $(SDC_FUNC)
+
+STAMP_cts     := $(BUILD)/place.odb flow/cts.tcl $(LAYOUT_INPUTS)
+STAMP_route   := $(BUILD)/cts.odb flow/route.tcl $(LAYOUT_INPUTS)
+STAMP_eco     := $(BUILD)/route.odb flow/eco.tcl $(LAYOUT_INPUTS)
+STAMP_finish  := $(BUILD)/eco.odb flow/finish.tcl $(SETTINGS) $(BACKEND_SETTINGS)
+STAMP_gds     := $(FINAL)/mvr.def flow/merge_gds.py
+STAMP_handoff := $(FINAL)/mvr.odb $(FINAL)/mvr.gds flow/handoff_abstract.tcl flow/handoff_views.tcl $(LAYOUT_INPUTS)
+
+$(BUILD)/cts.stamp:     $(BUILD)/place.odb
+$(BUILD)/route.stamp:   $(BUILD)/cts.odb
+$(BUILD)/eco.stamp:     $(BUILD)/route.odb
+$(BUILD)/finish.stamp:  $(BUILD)/eco.odb
+$(BUILD)/gds.stamp:     $(FINAL)/mvr.def
+$(BUILD)/handoff.stamp: $(FINAL)/mvr.odb $(FINAL)/mvr.gds
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
+	$(call run_layout,$(BUILD),flow/cts.tcl) 2>&1 | tee $(BUILD)/cts.log
+
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb $(BUILD)/route.def: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
+	$(call run_layout,$(BUILD),flow/route.tcl) 2>&1 | tee $(BUILD)/route.log
+
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb $(BUILD)/eco.def: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/eco.odb $(BUILD)/eco.def &: $(BUILD)/eco.stamp
+	$(call run_layout,$(BUILD),flow/eco.tcl) 2>&1 | tee $(BUILD)/eco.log
+
+finish: $(FINAL)/mvr.odb $(FINAL)/mvr.gds
+$(FINAL)/mvr.odb $(FINAL)/mvr.def $(FINAL)/mvr.v &: $(BUILD)/finish.stamp
+	$(call run_layout,$(BUILD),flow/finish.tcl) 2>&1 | tee $(BUILD)/finish.log
+
+# The memories have no layout in the kit and stay empty cells.
+gds: $(FINAL)/mvr.gds
+$(FINAL)/mvr.gds: $(BUILD)/gds.stamp
+	$(PYTHON_EXE) flow/merge_gds.py \
+	    --def $(FINAL)/mvr.def --top mvr \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,--lef $(PLATFORM)/lef/$(macro).lef) \
+	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty 'fakeram.*' \
+	    --out $@ 2>&1 | tee $(BUILD)/gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,mvr.lef mvr.v mvr.sdc mvr_pins.txt mvr.gds \
+                   mvr_ss.lib mvr_ss.spef mvr_ff.lib mvr_ff.spef)
+
+handoff: $(HANDOFF_VIEWS)
+$(HANDOFF_VIEWS) &: $(BUILD)/handoff.stamp
+	$(call run_layout,$(BUILD),flow/handoff_abstract.tcl) 2>&1 | tee $(BUILD)/handoff_abstract.log
+	HANDOFF_CORNER=ss $(call run_layout,$(BUILD),flow/handoff_views.tcl) 2>&1 | tee $(BUILD)/handoff_ss.log
+	HANDOFF_CORNER=ff $(call run_layout,$(BUILD),flow/handoff_views.tcl) 2>&1 | tee $(BUILD)/handoff_ff.log
+	cp $(FINAL)/mvr.gds $(HANDOFF)/mvr.gds
