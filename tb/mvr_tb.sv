@@ -402,6 +402,7 @@ module mvr_tb;
 
   bit          apb_rst_low   = 1'b0;
   int          apb_settled   = 0;
+  int          apb_waits     = 0;
 
   always @(negedge apb_clk)
     apb_rst_low <= apb_rst_n !== 1'b1;
@@ -454,6 +455,7 @@ module mvr_tb;
       if (waited > 64)
         abort_run($sformatf("APB access to %h never completed", address));
     end
+    apb_waits = waited;
     if ($isunknown(refused) || (!write && $isunknown(read_data)))
       fail($sformatf("APB %s of %h: unknown pslverr %b or prdata %h", write ? "write" : "read",
                      address, refused, read_data));
@@ -785,6 +787,13 @@ module mvr_tb;
     if (refused !== 1'b0 || data !== RESET_WEIGHTS)
       fail($sformatf("first read after the APB reset: %h pslverr %b, expected %h", data,
                      refused, RESET_WEIGHTS));
+
+    // The first status word arrives 3 apb_clk cycles after apb_pready rises. The
+    // access chained to the first one ends before that and reads the reset value.
+    apb_transfer(1'b0, ADDR_CORE_WEIGHTS, 32'h0, data, refused);
+    if (refused !== 1'b0 || data !== RESET_WEIGHTS)
+      fail($sformatf("second read after the APB reset: CORE_WEIGHTS %h pslverr %b, expected %h",
+                     data, refused, RESET_WEIGHTS));
     apb_expect(ADDR_APPLY, 32'h0);
     apb_poll(ADDR_CORE_WEIGHTS, plan[5], 20, "CORE_WEIGHTS after the APB reset");
 
@@ -792,6 +801,26 @@ module mvr_tb;
     apb_poll(ADDR_STATUS, plan[4], 40, "STATUS after the tiles");
     apb_expect(ADDR_CORE_WEIGHTS, plan[5]);
     apb_expect(ADDR_WEIGHTS, RESET_WEIGHTS);
+
+    // reset bypass in test mode
+    // With scan_en at 0 the design keeps its function in test mode. Both
+    // handshakes run, and the APB side leaves reset as apb_rst_n rises.
+    test_mode = 1'b1;
+    transfer_weights(plan[8]);
+    apb_poll(ADDR_CORE_WEIGHTS, plan[8], 20, "CORE_WEIGHTS in test mode");
+    apb_poll(ADDR_STATUS, plan[4], 40, "STATUS in test mode");
+    @(posedge apb_clk);
+    #(1.7);
+    pulse_reset(1'b0, 1'b1);
+    apb_transfer(1'b0, ADDR_WEIGHTS, 32'h0, data, refused);
+    if (apb_waits != 0 || refused !== 1'b0 || data !== RESET_WEIGHTS)
+      fail($sformatf("first read after the APB reset in test mode: %h pslverr %b, %0d waits",
+                     data, refused, apb_waits));
+    apb_poll(ADDR_CORE_WEIGHTS, plan[8], 20, "CORE_WEIGHTS after the APB reset in test mode");
+    apb_poll(ADDR_STATUS, plan[4], 40, "STATUS after the APB reset in test mode");
+    @(posedge apb_clk);
+    #(APB_SKEW);
+    test_mode = 1'b0;
   endtask
 
   int sweep_outcomes [0:2][0:2] = '{default: '{default: 0}};
@@ -882,9 +911,11 @@ module mvr_tb;
   endtask
 
   task automatic run_strip();
-    logic [63:0] mask = ~(64'hFF << 40);
+    logic [63:0] mask         = ~(64'hFF << 40);
     longint      late_loaded;
-    int          late = plan[7];
+    int          late         = plan[7];
+    int          uniform_beat = plan[12];
+    int          uniform_tile = plan[12] / BEATS;
 
     // late tile held short of block 224, then of block 255
     send_beats(0, plan[5]);
@@ -899,14 +930,36 @@ module mvr_tb;
     if (out_next != BLOCKS * late)
       fail("strip: the late tile produced output before its block 255 was loaded");
     between_edges();
-    in_limit = in_count;
+    in_limit = uniform_beat;
 
     // the field's last tile comes out with no tile after it
-    wait_output(out_end, 8 * TILE_BUDGET * plan[4], "strip");
+    wait_output(BLOCKS * uniform_tile, 8 * TILE_BUDGET * uniform_tile, "strip");
     late_loaded = tile_loaded[late];
     if (tile_first[late] < late_loaded + DECISION_PASS)
       fail($sformatf("strip: late tile output %0d cycles after its last beat",
                      tile_first[late] - late_loaded));
+
+    // Each tile of the uniform strip keeps back its row 0 until the first down pass
+    // of the tile before has needed it, and its last block until that tile's
+    // decision pass is about to end. The release point moves from tile to tile.
+    between_edges();
+    in_limit = uniform_beat + BEATS;
+    for (int n = 1; n < plan[13]; n++) begin
+      int first = uniform_beat + n * BEATS;
+      wait_input(first, 8 * BEATS, "strip: uniform tile before the late row 0");
+      wait_cycles(plan[14]);
+      between_edges();
+      in_limit = first + BEATS - 4;
+      wait_output(BLOCKS * (uniform_tile + n - 1) + plan[14 + n], 4 * TILE_BUDGET,
+                  "strip: uniform tile before the late block 255");
+      between_edges();
+      in_limit = first + BEATS;
+    end
+    wait_output(out_end, 4 * TILE_BUDGET, "strip: uniform strip");
+    for (int n = uniform_tile; n < plan[4]; n++)
+      if (tile_first[n] < tile_loaded[n] + DECISION_PASS)
+        fail($sformatf("strip: uniform tile %0d output %0d cycles after its last beat", n,
+                       tile_first[n] - tile_loaded[n]));
 
     // repeated tiles against each other, tile numbers aside
     for (int b = 0; b < BLOCKS; b++) begin

@@ -34,12 +34,25 @@ MAX_PLAN   = 64
 APB_WEIGHTS    = Weights(9, 40, 60)
 RESET_WEIGHTS  = Weights(7, 24, 90)
 STATUS_WEIGHTS = Weights(5, 30, 100)
+TEST_WEIGHTS   = Weights(6, 20, 70)
 SWEEP_NEW      = Weights(20, 60, 200)
 SWEEP_AFTER    = Weights(2, 8, 40)
 CHANGES        = (Weights(12, 48, 150), Weights(1, 2, 250), Weights(25, 100, 30),
                   Weights(3, 200, 12))
 EXTREMES       = (model.EXTREME_WEIGHTS, Weights(0, 255, 255), Weights(31, 0, 255),
                    Weights(31, 255, 0), Weights(0, 0, 0))
+
+# vectors of the uniform tiles and the far tile
+UNIFORM_VECTORS = ((-200, -100), (-100, 100), (0, -120), (100, 50), (200, -50), (-150, 0),
+                   (150, 120), (50, -20))
+EXTREME_GOOD    = (-37, 21)
+FAR_VECTOR      = (200, -100)
+NEAR_ERROR      = 300
+
+# uniform strip of the strip run
+UNIFORM_TILES   = 7
+ROW_HOLD        = 1000
+LAST_RELEASES   = (228, 232, 236, 240, 244, 248)
 
 
 def register(weights):
@@ -75,6 +88,25 @@ def set_tuser(beats, n, tuser):
 
 def random_tile(rng, candidate):
     return [[candidate(rng) for _ in range(8)] for _ in range(BLOCKS)]
+
+
+def uniform_tile(rng, turn):
+    """Every block holds the same eight vectors, turned by turn places, with low errors."""
+    vectors = UNIFORM_VECTORS[turn:] + UNIFORM_VECTORS[:turn]
+    return [[model.pack_candidate(x, y, rng.randint(0, 100), rng.randint(0, 3))
+             for x, y in vectors] for _ in range(BLOCKS)]
+
+
+def far_tile(rng, good, K):
+    """Candidate c mod K of column c is cheap and far from good, every other one is at good."""
+    cands = []
+    for b in range(BLOCKS):
+        cheap = b % 32 % K
+        block = [model.pack_candidate(good[0], good[1], NEAR_ERROR + rng.randint(0, 20), 0)
+                 for _ in range(8)]
+        block[cheap] = model.pack_candidate(FAR_VECTOR[0], FAR_VECTOR[1], rng.randint(0, 20), 0)
+        cands.append(block)
+    return cands
 
 
 def tile_number_cleared(output):
@@ -192,6 +224,7 @@ def apb_reset(K):
     case.entry(register(STATUS_WEIGHTS), 'weights for the tiles')
     case.entry(2 * BEATS + 300, 'input held at beat')
     case.entry(BLOCKS + 60, 'reset after output beat')
+    case.entry(register(TEST_WEIGHTS), 'weights transferred in test mode')
     return case
 
 
@@ -227,10 +260,17 @@ def strip(K):
     padded = pair[1][:4 * 32] + [[rng.getrandbits(32) for _ in range(8)]
                                 for _ in range(4 * 32)]
 
+    # Each uniform tile turns the vectors by three places, so that its row 0 differs
+    # from that of the tile two before it in the same candidate memory.
+    uniform = [uniform_tile(rng, 3 * (n % 3)) for n in range(UNIFORM_TILES)]
+    require(len(LAST_RELEASES) == UNIFORM_TILES - 1, 'strip: one release for each late tile')
+
     # The second strip's first tile carries no strip-first flag.
     case.beats = (strip_beats(late) + strip_beats(pair)
                   + strip_beats([pair[0]], first=False, last=False)
                   + strip_beats([padded], first=False, last=True))
+    uniform_beat = len(case.beats)
+    case.beats += strip_beats(uniform)
     case.expect = model.model_stream(case.beats, K=K)
 
     tiles = [tile_number_cleared(case.expect[BLOCKS * n:BLOCKS * (n + 1)]) for n in range(7)]
@@ -247,6 +287,11 @@ def strip(K):
     case.entry(4, 'strip-last tile of the pair')
     case.entry(5, 'repeated first tile')
     case.entry(6, 'strip-last tile with other padding')
+    case.entry(uniform_beat, 'first beat of the uniform strip')
+    case.entry(UNIFORM_TILES, 'tiles in the uniform strip')
+    case.entry(ROW_HOLD, 'row 0 held after the tile before is loaded, cycles')
+    for block in LAST_RELEASES:
+        case.entry(block, 'last block released after output block of the tile before')
     return case
 
 
@@ -288,25 +333,34 @@ def malformed(K):
 
 def extremes(K):
     case = Case('extremes', K)
-    upper = model.extreme_tile(seed=0, K=K)
-    lower = model.extreme_tile(seed=1, K=K)
+    upper = model.extreme_tile(seed=0, K=K, good=EXTREME_GOOD)
+    lower = model.extreme_tile(seed=1, K=K, good=EXTREME_GOOD)
+    far = far_tile(random.Random(22), EXTREME_GOOD, K)
     core = model.Core(K)
 
-    # The extreme set runs a strip of two tiles, so the edge messages reach 255 too.
-    strips = [(EXTREMES[0], [upper, lower])] + [(weights, [upper]) for weights in EXTREMES[1:]]
+    # The extreme set runs a strip of three tiles, so the edge messages reach 255 too,
+    # and in the far tile they reach the chosen candidate of every lane.
+    strips = ([(EXTREMES[0], [upper, lower, far])]
+              + [(weights, [upper]) for weights in EXTREMES[1:]])
     for weights, tiles in strips:
         beats = strip_beats(tiles)
         case.beats += beats
         for n, cands in enumerate(tiles):
-            case.expect += core.run_tile(cands, n == 0, n == len(tiles) - 1, weights)
+            output = core.run_tile(cands, n == 0, n == len(tiles) - 1, weights)
+            case.expect += output
             if weights == model.EXTREME_WEIGHTS and n == 0:
                 require(core.max_message == 255, f'extremes: message {core.max_message}')
                 require(core.max_belief == model.BELIEF_BOUND,
                         f'extremes: belief {core.max_belief}')
-            if weights == model.EXTREME_WEIGHTS and n == 1:
+            if weights == model.EXTREME_WEIGHTS and n >= 1:
                 require(core.max_edge_message == 255,
                         f'extremes: edge message {core.max_edge_message}')
-    per_tile = [EXTREMES[0]] * 2 + list(EXTREMES[1:])
+            if weights == model.EXTREME_WEIGHTS and n == 2:
+                fields = [model.unpack_decision(word) for word, _ in output[:32]]
+                require(all(k == c % K and total >= 255 for c, (k, _, _, total, *_)
+                            in enumerate(fields)),
+                        'extremes: far tile row 0 not decided by its edge messages')
+    per_tile = [EXTREMES[0]] * 3 + list(EXTREMES[1:])
     require(model.model_stream(case.beats, lambda n: per_tile[n], K) == case.expect,
             'extremes: stream and core differ')
 
