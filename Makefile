@@ -17,7 +17,7 @@ SDC_FUNC  := constraints/mvr_func.sdc
 SDC_SHIFT := constraints/mvr_shift.sdc
 SETTINGS  := flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place picture equiv early check-floorplan check-place ci-flow ci-sim ci FORCE
+.PHONY: all synth floorplan scan pdn place picture picture-final equiv early check-floorplan check-place ci-flow ci-sim ci FORCE
 
 all: handoff picture
 
@@ -73,7 +73,12 @@ $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/place.stamp
 
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/picture.stamp
-	$(call run_picture,$(BUILD),flow/picture.tcl) 2>&1 | tee $(BUILD)/picture.log
+	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$@ $(call run_picture,$(BUILD),flow/picture.tcl) 2>&1 | tee $(BUILD)/picture.log
+
+# Routed picture for the README, from the final layout
+picture-final: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final/mvr.def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final/mvr.def PICTURE_PNG=$@ $(call run_picture,$(BUILD),flow/picture.tcl) 2>&1 | tee $(BUILD)/picture_final.log
 
 equiv: $(BUILD)/equiv/report.json
 $(BUILD)/equiv/report.json: $(BUILD)/equiv.stamp

@@ -273,7 +273,7 @@ foreach inst $memories {
     $clock_pin connect $pin_net
 
     set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_tap_buffer] ${name}_clk_tap]
-    set tap_net [odb::dbNet_create $block ${name}_clk_tap]
+    set tap_net [odb::dbNet_create $block ${name}_clk_feed]
     [$tap_buffer findITerm Y] connect $tap_net
     [$pin_buffer findITerm A] connect $tap_net
 

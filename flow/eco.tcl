@@ -41,14 +41,15 @@ set before [slacks]
 set worst [tcl::mathfunc::min {*}[lmap scene $corners {
     expr {min([dict get $before $scene setup], [dict get $before $scene hold])}
 }]]
+set slew_misses [sta::max_slew_violation_count]
 set round_made 0
 
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 
-# A database that meets timing is passed on as it is.
-if {$worst < 0} {
+# A database that meets timing and slew is passed on as it is.
+if {$worst < 0 || $slew_misses > 0} {
     set round_made 1
     remove_fillers
 
@@ -59,6 +60,9 @@ if {$worst < 0} {
 
     global_route -start_incremental
 
+    # Extracted wires give the long scan_en branches more slew than the
+    # placement estimate did, and scan_en is held by case analysis.
+    repair_design -case_ports
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold  -hold_margin  $eco_hold_margin
 
@@ -134,6 +138,8 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/eco_ho
 
 set summary [open $build_dir/eco_summary.rpt w]
 puts $summary [format "%-24s %d" round_made $round_made]
+puts $summary [format "%-24s %d" slew_misses_before $slew_misses]
+puts $summary [format "%-24s %d" slew_misses_after [sta::max_slew_violation_count]]
 foreach scene $corners {
     foreach check {setup hold} {
         puts $summary [format "%-24s %.1f" ${scene}_${check}_before_ps [dict get $before $scene $check]]

@@ -1,9 +1,8 @@
 # ============================================================================
-# picture.tcl  Small picture of the placed design
+# picture.tcl  Small picture of a placed or routed design
 # ============================================================================
 
 set platform  $::env(FLOW_HOME)/platforms/asap7
-set build_dir $::env(FLOW_BUILD)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -12,11 +11,13 @@ foreach vt {R L SL} {
 foreach macro {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} {
     read_lef $platform/lef/$macro.lef
 }
-read_def $build_dir/place.def
+set layout  $::env(PICTURE_DEF)
+set picture $::env(PICTURE_PNG)
+read_def $layout
 
 # Cells and macros, without the supply grid
 save_image -width 640 \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     -display_option {{Misc/Detailed view} true} \
-    $build_dir/place.png
+    $picture

@@ -27,11 +27,42 @@ stitch_scan_chains $build_dir/scan_chains.rpt
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
+# Every port that switches meets a buffer of its own. Inputs held by case
+# analysis are left out by buffer_ports and get theirs by name.
+buffer_ports -inputs -outputs
+foreach name {scan_en test_mode} {
+    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name ${name}_port_buffer -net_name ${name}_port
+}
+
 estimate_parasitics -placement
 
 # scan_en is held by case analysis, so its net needs -case_ports to get the
 # buffer tree that shift mode relies on.
 repair_design -case_ports
+
+# The router's timer reads less slew on long resistive wires than sign-off's
+# does (143 against 586 ps on one scan_en branch of 97 um and 5 kohm behind an
+# INVx1), so every buffer and inverter of the scan_en tree is raised to at
+# least the drive of the listed cells.
+set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_(R|L|SL)$} $master -> kind drive vt]} continue
+        if {$drive < 8} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $scan_enable_drivers $kind]_ASAP7_75t_$vt]
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend pending $output
+        }
+    }
+}
 detailed_placement
 
 # Timing is repaired on the legal placement, since legalizing moves cells far

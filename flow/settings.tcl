@@ -96,6 +96,7 @@ set m7_m8_cut_pitch     {0.08 0.08}
 # ----------------------------------------------------------------------------
 
 set place_density       0.62
+set scan_enable_drivers {BUF BUFx8 INV INVx8}
 set place_seed          1
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
