@@ -48,21 +48,34 @@ module mvr #(
   // ==========================================================================
 
   wire core_reset;
+  wire core_port_reset;
   wire apb_reset;
+  wire apb_port_reset;
 
   mvr_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .reset      (core_reset),
+    .port_reset (core_port_reset)
   );
 
   mvr_reset_sync u_apb_reset_sync (
-    .clk       (apb_clk),
-    .rst_n     (apb_rst_n),
-    .test_mode (test_mode),
-    .reset     (apb_reset)
+    .clk        (apb_clk),
+    .rst_n      (apb_rst_n),
+    .test_mode  (test_mode),
+    .reset      (apb_reset),
+    .port_reset (apb_port_reset)
   );
+
+  // Port handshakes held off from the reset pin's fall
+  wire stream_in_ready;
+  wire stream_out_valid;
+  wire apb_ready;
+
+  assign s_axis_tready = stream_in_ready & !core_port_reset;
+  assign m_axis_tvalid = stream_out_valid & !core_port_reset;
+  assign apb_pready    = apb_ready & !apb_port_reset;
 
   // ==========================================================================
   // Registers and clock crossing
@@ -88,7 +101,7 @@ module mvr #(
     .apb_paddr      (apb_paddr),
     .apb_pwdata     (apb_pwdata),
     .apb_prdata     (apb_prdata),
-    .apb_pready     (apb_pready),
+    .apb_pready     (apb_ready),
     .apb_pslverr    (apb_pslverr),
     .apply          (apply),
     .apply_weights  (apply_weights),
@@ -234,7 +247,7 @@ module mvr #(
     .reset           (core_reset),
     .scan_en         (scan_en),
     .s_axis_tvalid   (s_axis_tvalid),
-    .s_axis_tready   (s_axis_tready),
+    .s_axis_tready   (stream_in_ready),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tlast    (s_axis_tlast),
     .s_axis_tuser    (s_axis_tuser),
@@ -486,7 +499,7 @@ module mvr #(
     .beat_last     (beat_last),
     .stall         (output_stall),
     .tile_sent     (tile_sent),
-    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tvalid (stream_out_valid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tlast  (m_axis_tlast)

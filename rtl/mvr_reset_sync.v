@@ -6,24 +6,22 @@ module mvr_reset_sync (
   input  clk,
   input  rst_n,
   input  test_mode,
-  output reset
+  output reset,
+  output port_reset
 );
 
-  // The two flops stay out of the scan chains. In test mode the reset
-  // follows the pin, so their state never matters there.
+  // Assertion and release both pass the two flops, so that the registers
+  // behind them see a reset of their own clock. The ports are held off from
+  // the pin's fall by port_reset, which reaches only port gating.
   reg release_first;
   reg release_second;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_first  <= 1'b0;
-      release_second <= 1'b0;
-    end else begin
-      release_first  <= 1'b1;
-      release_second <= release_first;
-    end
+  always @(posedge clk) begin
+    release_first  <= rst_n;
+    release_second <= release_first;
   end
 
-  assign reset = test_mode ? !rst_n : !release_second;
+  assign reset      = test_mode ? !rst_n : !release_second;
+  assign port_reset = !rst_n | reset;
 
 endmodule

@@ -125,7 +125,7 @@ module mvr_stream_out #(
 
   assign stall         = stall_reg;
   assign tile_sent     = tile_sent_reg;
-  assign m_axis_tvalid = out_valid & !reset;
+  assign m_axis_tvalid = out_valid;
   assign m_axis_tdata  = out_data;
   assign m_axis_tlast  = out_last;
 
