@@ -58,3 +58,39 @@ names  = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
           "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
           "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register holds bits 7:5 or 31:24 (interface, section 4.1)"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.weights_request", "u_cdc.weights_acknowledge",
+          "u_cdc.status_request", "u_cdc.status_acknowledge"]
+reason = "four-phase handshake levels, each through a two-flop mvr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.weights_held"]
+to     = ["u_cdc.core_weights_reg"]
+reason = "held from APPLY until the acknowledge returns; loaded only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.status_held"]
+to     = ["u_cdc.status_copy"]
+reason = "held while the status request is up; copied only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.release_first"]
+modes  = ["func"]
+reason = "core reset pin, asserted and released through two flops of clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_reset_sync.release_first"]
+modes  = ["func"]
+reason = "APB reset pin, asserted and released through two flops of apb_clk"
