@@ -17,8 +17,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds the synthesized cells and the macros at the starting
-# utilization, as a rectangle of the given aspect, on whole rows and sites.
+# The outline is frozen with the RTL. It came from the synthesized cells and
+# the macros at the starting utilization, as a rectangle of the given aspect
+# on whole rows and sites, and the areas below only report against it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,9 +39,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 set site_width  [expr {[$site getWidth] / double($dbu)}]
-set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
 
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]

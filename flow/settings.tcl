@@ -35,6 +35,11 @@ set start_utilization   0.54
 set utilization_slack   0.01
 set core_aspect         1.5
 set core_margin         2.16
+
+# Core outline frozen at RTL freeze: 54% of 6,795.4 um2 of cells and
+# 8,756.1 um2 of macros, at 3:2, on whole rows and sites
+set frozen_core_width   207.90
+set frozen_core_height  138.51
 set core_site           asap7sc7p5t
 
 # Keep-outs in um around every macro, wider on the pin edge
