@@ -80,8 +80,9 @@ module xcheck_tb;
   // Checks
   // ==========================================================================
 
-  // A domain is judged from the second edge after its reset was first
-  // applied, when every registered output has seen the reset.
+  // A domain is judged from the third edge after its reset was first
+  // applied. The reset passes two synchronizer flops, and the registers
+  // behind them take it at the third edge.
   bit core_judged  = 1'b0;
   bit apb_judged   = 1'b0;
   int core_cycles  = 0;
@@ -124,7 +125,7 @@ module xcheck_tb;
 
   task automatic core_reset();
     rst_n = 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (3) @(posedge clk);
     core_judged = 1'b1;
     #(RESET_LENGTH);
     @(negedge clk);
@@ -133,7 +134,7 @@ module xcheck_tb;
 
   task automatic apb_reset();
     apb_rst_n = 1'b0;
-    repeat (2) @(posedge apb_clk);
+    repeat (3) @(posedge apb_clk);
     apb_judged = 1'b1;
     #(RESET_LENGTH);
     @(negedge apb_clk);

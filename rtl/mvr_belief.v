@@ -185,7 +185,7 @@ module mvr_belief #(
   // a belief never exceeds 1,788
   generate
     for (k = 0; k < CANDIDATES; k = k + 1) begin : g_bound
-      assert property (@(posedge clk) disable iff (reset)
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(advance && belief_check) || belief_next[12 * k +: 12] <= 12'd1788);
     end
   endgenerate

@@ -111,7 +111,7 @@ module mvr_decide #(
       assign total[k] = sum_value;
 
       // a decision sum never exceeds 2,043
-      assert property (@(posedge clk) disable iff (reset)
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(advance && decision_2) || sum_clipped <= 12'd2043);
     end
   endgenerate

@@ -535,17 +535,17 @@ module mvr_seq #(
   // ==========================================================================
 
   // one access per message memory and cycle
-  assert property (@(posedge clk) disable iff (reset) (msg_read & write_8[3:0]) == 4'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (msg_read & write_8[3:0]) == 4'd0);
 
   // one access per edge memory cycle, and no push into a full buffer
-  assert property (@(posedge clk) disable iff (reset) !(edge_drain && read_edge));
-  assert property (@(posedge clk) disable iff (reset) !(edge_push && entry_count == 4'd8 && !edge_drain));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(edge_drain && read_edge));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(edge_push && entry_count == 4'd8 && !edge_drain));
 
   // a message never exceeds trunc
   genvar m;
   generate
     for (m = 0; m < CANDIDATES; m = m + 1) begin : g_bound
-      assert property (@(posedge clk) disable iff (reset)
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(advance && write_8 != 5'd0) || message[8 * m +: 8] <= weights_reg[20:13]);
     end
   endgenerate

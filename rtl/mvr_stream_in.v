@@ -234,9 +234,9 @@ module mvr_stream_in (
   // ==========================================================================
 
   // the loader never writes a memory that the core reads in that cycle
-  assert property (@(posedge clk) disable iff (reset) (write_port & core_read) == 2'b00);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (write_port & core_read) == 2'b00);
 
   // the loader never writes a memory that holds an unfinished tile
-  assert property (@(posedge clk) disable iff (reset) (write_port & full) == 2'b00);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (write_port & full) == 2'b00);
 
 endmodule
