@@ -17,7 +17,7 @@ SDC_FUNC  := constraints/mvr_func.sdc
 SDC_SHIFT := constraints/mvr_shift.sdc
 SETTINGS  := flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place picture picture-final equiv early check-floorplan check-place ci-flow ci-sim ci FORCE
+.PHONY: all synth floorplan scan pdn place picture picture-final equiv early check-floorplan check-place ci-flow ci-sim ci signoff FORCE
 
 all: handoff picture
 
@@ -112,12 +112,24 @@ include flow/backend.mk
 include checks/checks.mk
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_THREADS ?= 8
+
+# The whole sign-off run on the rebuilt layout, then the project's own checks
+# of the targets that it does not measure
+signoff: handoff picture-final
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory checks
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# RTL checks of the sign-off command: lock, design, bench and mutants
+# RTL checks of the sign-off command: lock, design, bench, coverage and mutants
 ci-sim:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-ci --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-ci --only lock,design,bench,coverage,mutants
 
 CI_STEPS := ci-sim ci-flow equiv early
 

@@ -96,23 +96,26 @@ their plusargs (``tb/README.rst``).
      - The cross-lane minimum as a three-level tree takes about 1,080 ps.
      - high
      - All-pairs compares with a one-hot select, or two stages.
-     - placed timing at SS (runs/)
+     - placed timing at SS (``runs/004_repair_order.rst``) and sign-off
+       ``slack`` on the routed design
    * - R12
      - The channel between the candidate memories was all halo.
      - medium
      - A channel of about 27 um, or 2-um halos inside it.
-     - floorplan check and legal placement (runs/)
+     - ``make check-floorplan`` (keep-outs, orientation) and sign-off
+       ``placement``
    * - R13
      - The lanes were underestimated, and the edge write buffer was missing.
      - medium
      - Estimates corrected, ``CANDIDATES`` set at the first synthesis.
-     - first synthesis cell counts (runs/)
+     - cell counts at K = 6, 7 and 8 (``runs/runs.rst``, section 2)
    * - R14
      - The SRAM hold budget had its sign reversed.
      - medium
      - One hold buffer a pin with a balanced SRAM clock, and the SRAM clock
        no later than the registers that feed it.
-     - hold at FF into the SRAM pins after the clock tree (not yet run)
+     - hold at FF on the routed design (sign-off ``slack``) and the hold
+       buffers at memory inputs (``runs/005_first_route.rst``)
 
 2. Second review
 ================

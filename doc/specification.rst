@@ -369,14 +369,14 @@ messages, data cost) is computed ahead of the slot.
 The seven macros are the kit's fakeram views, single-port, with read data
 registered one cycle after the address. The following table lists them.
 
-===============================  ==================  ============  ===============
-Instance                         Macro               Words x bits  Size (um)
-===============================  ==================  ============  ===============
-``u_cand_mem0``, ``u_cand_mem1``  fakeram7_256x256   256 x 256     33.25 x 84.0
-``u_msg_mem_w``, ``_e``,          fakeram_256x64     256 x 64      16.72 x 42.0
-``_n``, ``_s``
-``u_edge_mem``                    fakeram7_128x64    128 x 64      16.72 x 21.6
-===============================  ==================  ============  ===============
+==================================  ==================  ============  ===============
+Instance                            Macro               Words x bits  Size (um)
+==================================  ==================  ============  ===============
+``u_cand_mem0``, ``u_cand_mem1``    fakeram7_256x256    256 x 256     33.25 x 84.0
+``u_msg_mem_w``, ``_e``, ``_n``,    fakeram_256x64      256 x 64      16.72 x 42.0
+``_s``
+``u_edge_mem``                      fakeram7_128x64     128 x 64      16.72 x 21.6
+==================================  ==================  ============  ===============
 
 The project's behavioural model of each macro (``rtl/model/``) replaces the
 kit's, which merges a write into the old word. In the project's model a
@@ -438,3 +438,71 @@ cycles and each recurrence stage beyond 6 adds 6 idle cycles a tile, so a
 tile takes at most about 3,357 cycles of the 3,400 allowed. A field of 30
 strips of 68 tiles then takes 2,040 x 3,400 / 1.125 GHz = 6.17 ms of the
 8.33 ms that 120 fields per second allow.
+
+9. Floorplan and clocking
+=========================
+
+9.1 Outline
+-----------
+
+The outline was fixed at RTL freeze from the first full synthesis. The
+synthesized cells take 6,795.4 um2 and the seven macros 8,756.1 um2, so a
+starting utilization of 54% needs a core of 28,798 um2. At a width of 1.5
+times the height, that is 138.56 um high, rounded to 513 rows of 0.27 um
+(138.51 um), and 207.90 um wide (3,850 sites of 0.054 um). A margin of
+2.16 um on every side gives a die of 212.22 x 142.83 um (30,311 um2).
+
+9.2 Macros and pins
+-------------------
+
+Data flows west to east. The following table gives the macro placement.
+
+=========================  =============================  ============  ==========
+Instance                   Place                          Orientation   Pins face
+=========================  =============================  ============  ==========
+``u_cand_mem0``            west edge, centred             MY            east
+``u_cand_mem1``            east of a 27 um channel        R0            west
+``u_msg_mem_n``, ``_s``,   north row, east of the         R0            west
+``u_edge_mem``             candidate memories
+``u_msg_mem_w``, ``_e``    south row, below N and S       MX            west
+=========================  =============================  ============  ==========
+
+The candidate memories face their pins into one channel, which holds the
+loader's write register, the capture and hold registers of about 530 pins.
+Each macro keeps a halo of 5 um, and 10 um on its pin edge. The message
+memories stand 20 um apart and one halo off the core edge, and every macro
+is moved by less than half a pitch so that its M4 pins lie on M4 tracks.
+The lanes fill the centre between the two rows of message memories.
+
+The input stream, the APB port, the resets and the scan inputs sit on the
+west edge, the output stream and the scan outputs on the east edge, and
+``clk`` at the southwest corner. Signals and clocks route on M2 to M7.
+
+9.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the
+logic and the macros (whose supply pins are M4 stripes), and M7 and M8
+straps at 10.8 and 21.6 um. The M8 straps are the block's supply pins. For
+the static drop each 256x256 memory is taken at 8 mW and each smaller one
+at 3 mW.
+
+9.4 Clock tree
+--------------
+
+The core clock enters at the southwest corner. A trunk of SLVT buffers at
+most 150 um apart, on M6 and M7 with double spacing, carries it to the
+tree's root at the centre of the lane registers. The tree below is built
+with a skew bound of 40 ps. The SRAM clock pins are taken off the clock
+before the tree is built and hung on it afterwards, each at a point no
+later than the registers that feed the memory, so that its input hold
+needs about one buffer a pin and its read stage is not shortened.
+``apb_clk`` has its own small tree. The budget is 350 ps of insertion
+delay and 80 ps of skew at every sink, at SS.
+
+10. RTL freeze
+==============
+
+The RTL and the outline of section 9.1 are frozen. A later RTL change needs
+a reason from a report, a review or a failing test, and is recorded in
+``runs/``.

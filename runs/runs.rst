@@ -26,10 +26,20 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 7      placement     46,539      -56.2     -179.1     -6.9      0.099     n/a    7,823.1     ``004_repair_order.rst``
 8      placement     46,539      +41.4     0          -6.9      0.099     n/a    7,837.7     ``004_repair_order.rst``
 9      placement     46,391      +41.4     0          -5.7      0.100     n/a    7,798.9     ``004_repair_order.rst``
+10     global route  46,633      n/a       n/a        n/a       2 edges   n/a    7,885.9     ``005_first_route.rst``
+11     final         46,633      +27.7     0          +9.2      0         0      8,352.8     ``005_first_route.rst``
+12     sign-off      46,633      +38.5     0          +9.2      0         0      8,352.8     ``006_first_signoff.rst``
+13     sign-off      46,633      +42.4     0          +7.9      0         0      8,373.8     ``006_first_signoff.rst``
+14     final         45,247      +23.6     0          +9.3      0         0      7,810.3     ``007_reset_crossings.rst``
+15     sign-off      45,247      +33.3     0          +9.5      0         0      8,162.5     ``007_reset_crossings.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  ===============================
 
 Hold before the clock tree is shown for reference only, since the tree and
-its hold repair follow. DRC is not applicable before routing.
+its hold repair follow. DRC is not applicable before routing. From run 11 on,
+WNS and hold are the worst over SS and FF after the ECO stage, from the
+flow's own extraction, and the sign-off rows give the sign-off command's
+figures (setup at SS, hold at FF). The cell counts of runs 10 to 13 are
+those of synthesis as the sign-off command counts them.
 
 2. Size
 =======
