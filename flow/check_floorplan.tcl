@@ -180,7 +180,8 @@ report "pin sides" [expr {[llength $pin_faults] == 0}] \
 # ----------------------------------------------------------------------------
 
 # The next scan input on a net, or the scan output port, through the
-# buffers and inverters that repair has put on the chain
+# buffers and inverters that repair has put on the chain. A chain's last flop
+# also drives functional outputs, so only scan_out ports end a chain.
 proc chain_next {net {depth 6}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -188,7 +189,7 @@ proc chain_next {net {depth 6}} {
         }
     }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
             return [list port $bterm]
         }
     }
