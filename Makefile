@@ -6,6 +6,12 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Kit and tool locations, where the environment does not give them
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+PYTHON_EXE ?= /opt/eda/bin/python
+export FLOW_HOME PDK_ROOT PYTHON_EXE
+
 include tools/tools.mk
 include tb/bench.mk
 include tools/poppy.mk
