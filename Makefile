@@ -14,7 +14,7 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 
 include tools/tools.mk
 include tb/bench.mk
-include tools/poppy.mk
+include tools/fourstate.mk
 
 DESIGN    := mvr
 BUILD     := build/$(DESIGN)

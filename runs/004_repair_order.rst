@@ -13,7 +13,7 @@ placement, and legalization then moved the repaired cells apart again.
 
 Setup repair now runs after the first legalization, and the design is
 legalized once more after it. The same RTL then placed with positive slack
-(run 8), and the final RTL of this issue kept it (run 9).
+(run 8), and the final RTL of the trial netlist kept it (run 9).
 
 =====  ========  =========  ========  ==========  =======
 Run    WNS (ps)  TNS (ps)   Hold      Area (um2)  Util

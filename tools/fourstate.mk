@@ -1,8 +1,8 @@
 # ============================================================================
-# poppy.mk  Testbench runs in Poppy, four-state
+# fourstate.mk  Testbench runs in Poppy, four-state
 # ============================================================================
 # Included by the top Makefile after tb/bench.mk, or run alone:
-#   make -f tools/poppy.mk poppy-bench
+#   make -f tools/fourstate.mk fourstate-bench
 
 ifndef BENCH_RUNS
 include tb/bench.mk
@@ -30,9 +30,9 @@ $(POPPY_FILES): $(BENCH_SOURCES)
 # Run each and all
 # ----------------------------------------------------------------------------
 
-.PHONY: poppy-bench $(addprefix poppy-,$(BENCH_RUNS))
+.PHONY: fourstate-bench $(addprefix fourstate-,$(BENCH_RUNS))
 
-$(addprefix poppy-,$(BENCH_RUNS)): poppy-%: $(POPPY_FILES)
+$(addprefix fourstate-,$(BENCH_RUNS)): fourstate-%: $(POPPY_FILES)
 	@start=$$(date +%s%N); \
 	poppy sim -f $(POPPY_FILES) $(POPPY_FLAGS) $(bench_args_$*) +period_ns=$(BENCH_PERIOD) \
 	    > $(POPPY_BUILD)/$*.log 2>&1; \
@@ -42,11 +42,11 @@ $(addprefix poppy-,$(BENCH_RUNS)): poppy-%: $(POPPY_FILES)
 	    "$$(grep '^FIGURE' $(POPPY_BUILD)/$*.log)"; \
 	test "$$verdict" = "BENCH PASS"
 
-poppy-bench: $(POPPY_FILES)
+fourstate-bench: $(POPPY_FILES)
 	@failed=0; start=$$(date +%s%N); \
 	for run in $(BENCH_RUNS); do \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) poppy-$$run || failed=$$((failed + 1)); \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fourstate-$$run || failed=$$((failed + 1)); \
 	done; \
-	printf 'poppy-bench: %d of %d runs failed, %d ms in all\n' $$failed $(words $(BENCH_RUNS)) \
+	printf 'fourstate-bench: %d of %d runs failed, %d ms in all\n' $$failed $(words $(BENCH_RUNS)) \
 	    $$(( ($$(date +%s%N) - start) / 1000000 )); \
 	test $$failed -eq 0
