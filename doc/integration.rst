@@ -12,20 +12,22 @@ Junebug-MVR integration notes
 The block is delivered as one flat hard macro ``mvr``. The following table
 lists the views that ``make handoff`` builds and where they are written.
 
-==========================  ==============================================
+==========================  ==================================================
 View                        File
-==========================  ==============================================
+==========================  ==================================================
 Layout                      ``build/mvr/handoff/mvr.gds``
 Abstract                    ``build/mvr/handoff/mvr.lef``
 Timing, slow corner         ``build/mvr/handoff/mvr_ss.lib``
 Timing, fast corner         ``build/mvr/handoff/mvr_ff.lib``
 Netlist                     ``build/mvr/handoff/mvr.v``
-Parasitics                  ``build/mvr/handoff/mvr.spef``
-Constraints                 ``constraints/mvr_func.sdc``, ``mvr_shift.sdc``
+Parasitics                  ``build/mvr/handoff/mvr_ss.spef``, ``mvr_ff.spef``
+Constraints                 ``build/mvr/handoff/mvr.sdc`` (from ``constraints/``)
 Pin order                   ``build/mvr/handoff/mvr_pins.txt``
-==========================  ==============================================
+==========================  ==================================================
 
-The SRAM views of the kit carry a typical timing view only, so every
+The Liberty views are written one corner to a session, from the
+constraints without their driving cells. The SRAM views of the kit carry a
+typical timing view only, so every
 figure of the block's own Liberty that rests on SRAM timing is an
 estimate.
 
