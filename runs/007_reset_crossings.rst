@@ -66,3 +66,9 @@ share (``make check-vt``), starting utilization (``make
 check-utilization``), the scan shift through every chain (``make
 check-scan``) and the four-state control outputs (``make check-x``). All
 five pass on run 14's layout.
+
+Run 16 was ``make signoff`` in a fresh clone of commit ``4e2a1d2`` with an
+empty environment. It rebuilt every stage from the committed files, gave
+the same figures, and ended in SIGNOFF PASS with 29 checks, the record
+check against ``runs/signoff.csv`` included. The project's five checks
+passed after it. The whole command took 14 minutes 46 seconds.

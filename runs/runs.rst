@@ -32,6 +32,7 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 13     sign-off      46,633      +42.4     0          +7.9      0         0      8,373.8     ``006_first_signoff.rst``
 14     final         45,247      +23.6     0          +9.3      0         0      7,810.3     ``007_reset_crossings.rst``
 15     sign-off      45,247      +33.3     0          +9.5      0         0      8,162.5     ``007_reset_crossings.rst``
+16     sign-off      45,247      +33.3     0          +9.5      0         0      8,162.5     ``007_reset_crossings.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  ===============================
 
 Hold before the clock tree is shown for reference only, since the tree and

@@ -38,7 +38,10 @@ on commit `023ca75`. The project's own checks ran on the same layout.
 ## Status
 
 The block is signed off: the whole sign-off run on commit `023ca75` ends
-in SIGNOFF PASS (28 checks passed, none failed), and the project's own
+in SIGNOFF PASS (28 checks passed, none failed), `make signoff` from a
+fresh clone of commit `4e2a1d2` rebuilt the layout and ended in SIGNOFF
+PASS again (29 checks, the record check included, in 15 minutes), and the
+project's own
 checks (`make checks`: clock insertion and skew, SLVT share, starting
 utilization, scan shift through all 16 chains, four-state control outputs)
 pass on the same layout. Power on the workload is 92.6 mW, of which the
