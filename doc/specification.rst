@@ -359,9 +359,14 @@ Module                  Function
 The recurrence runs from the belief add through the lanes' sums and minimum
 trees, the cross-lane minimum, the broadcast back and the subtract and clip,
 into the belief add of the block 8 slots later. It has at most 8 register
-stages, and the message register feeds the belief add directly. Everything
-that does not depend on the last message (target read, penalties, stored
-messages, data cost) is computed ahead of the slot.
+stages. The RTL uses five logic stages (belief add; clip, lane sum and
+first minimum; the lane minimum; the all-pairs cross-lane compare; select,
+subtract and clip into the message register) and three delay registers,
+the last of which feeds the belief add. Everything that does not depend on
+the last message (target read, penalties, stored messages, data cost) is
+computed ahead of the slot. A pass's last message write lands one cycle
+before the next pass's first read, so no pass boundary needs an idle cycle
+and a tile takes 13 x 256 = 3,328 cycles.
 
 6.3 Memories
 ------------
