@@ -98,3 +98,8 @@ macro_mw.fakeram7_128x64  = 3.0
 [[goal]]
 figure = "bench_max_tile_cycles"
 max    = 3400
+
+# outline frozen with the RTL: die 212.22 x 142.83 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 30312
