@@ -31,6 +31,12 @@ run_layout = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) laypnr -exit $(2)
 # $(1) build folder, $(2) picture script
 run_picture = FLOW_BUILD=$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(2)
 
+# The layout tool gives a net held by case analysis no transition, so
+# OpenROAD's timer reads the routed design's slew and capacitance limits
+# as sign-off does.
+# $(1) build folder, $(2) script, $(3) mode
+run_open_timer = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) FLOW_MODE=$(3) openroad -no_init -threads $(THREADS) -exit $(2)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
