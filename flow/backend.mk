@@ -15,7 +15,11 @@ PYTHON_EXE       ?= python3
 # that runs nothing else.
 ROUTE_THREADS ?= 4
 
-.PHONY: cts route eco finish gds handoff
+LIMIT_MODES   := func shift
+LIMIT_REPORTS := $(foreach mode,$(LIMIT_MODES),$(BUILD)/eco_limits/$(mode).rpt)
+ECO_REPORTS   := $(foreach mode,$(LIMIT_MODES),$(foreach corner,ss ff,$(BUILD)/eco_report/$(mode)_$(corner).rpt))
+
+.PHONY: cts route eco eco-limits eco-report finish gds handoff
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -33,7 +37,7 @@ STAMP_handoff := $(FINAL)/mvr.odb $(FINAL)/mvr.gds flow/handoff_abstract.tcl flo
 $(BUILD)/cts.stamp:     $(BUILD)/place.odb
 $(BUILD)/route.stamp:   $(BUILD)/cts.odb
 $(BUILD)/eco.stamp:     $(BUILD)/route.odb
-$(BUILD)/finish.stamp:  $(BUILD)/eco.odb
+$(BUILD)/finish.stamp:  $(BUILD)/eco.odb $(LIMIT_REPORTS)
 $(BUILD)/gds.stamp:     $(FINAL)/mvr.def
 $(BUILD)/handoff.stamp: $(FINAL)/mvr.odb $(FINAL)/mvr.gds
 
@@ -50,10 +54,23 @@ $(BUILD)/route.odb $(BUILD)/route.def: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 	$(call run_layout,$(BUILD),flow/route.tcl) 2>&1 | tee $(BUILD)/route.log
 
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco.odb $(LIMIT_REPORTS)
 $(BUILD)/eco.odb $(BUILD)/eco.def: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(BUILD)/eco.stamp
 	$(call run_layout,$(BUILD),flow/eco.tcl) 2>&1 | tee $(BUILD)/eco.log
+
+# Slew and capacitance of the routed design in each mode, at both corners.
+# A pin over a limit fails the stage, and finish waits for it.
+eco-limits: $(LIMIT_REPORTS)
+$(BUILD)/eco_limits/%.rpt: $(BUILD)/eco.def flow/eco_limits.tcl $(LAYOUT_INPUTS) $(SDC_SHIFT)
+	$(call run_open_timer,$(BUILD),flow/eco_limits.tcl,$*) 2>&1 | tee $(BUILD)/eco_limits_$*.log
+
+# Setup, hold, slew and capacitance of the routed design in each mode and
+# corner, one corner to a session
+eco-report: $(ECO_REPORTS)
+$(BUILD)/eco_report/%.rpt: $(BUILD)/eco.odb flow/eco_report.tcl $(LAYOUT_INPUTS) $(SDC_SHIFT)
+	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(call run_layout,$(BUILD),flow/eco_report.tcl) 2>&1 | tee $(BUILD)/eco_report_$*.log
 
 finish: $(FINAL)/mvr.odb $(FINAL)/mvr.gds
 $(FINAL)/mvr.odb $(FINAL)/mvr.def $(FINAL)/mvr.v &: $(BUILD)/finish.stamp

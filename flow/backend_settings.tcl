@@ -82,6 +82,16 @@ set filler_masters       [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$v
 set eco_setup_margin     5
 set eco_hold_margin      5
 
+# Slew is repaired to 10% under the limit. Sign-off's extraction gives long
+# wires about 1.5% more resistance than the flow's, from its vias.
+set eco_slew_margin      10
+
+# ----------------------------------------------------------------------------
+# Limits on the routed design
+# ----------------------------------------------------------------------------
+
+set limit_modes          [dict create func constraints/mvr_func.sdc shift constraints/mvr_shift.sdc]
+
 # ----------------------------------------------------------------------------
 # Views at the back-end stages
 # ----------------------------------------------------------------------------

@@ -22,6 +22,35 @@ proc extract_corners {spef} {
     }
 }
 
+# The router's timer gives a net held by case analysis no transition at its
+# driver and reads only the wire's own part at the loads (62 against 413 ps
+# on one scan_en branch behind an INVx1). Slew is therefore read and
+# repaired with the held inputs freed.
+proc free_held_inputs {} {
+    set held {}
+    foreach port [all_inputs] {
+        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+        if {$value in {0 1}} {
+            lappend held $port $value
+            unset_case_analysis $port
+        }
+    }
+    return $held
+}
+
+proc hold_inputs {held} {
+    foreach {port value} $held {
+        set_case_analysis $value $port
+    }
+}
+
+proc slew_violations {} {
+    set held [free_held_inputs]
+    set count [sta::max_slew_violation_count]
+    hold_inputs $held
+    return $count
+}
+
 # Worst setup and hold slack of every corner
 proc slacks {} {
     set found {}
@@ -41,7 +70,7 @@ set before [slacks]
 set worst [tcl::mathfunc::min {*}[lmap scene $corners {
     expr {min([dict get $before $scene setup], [dict get $before $scene hold])}
 }]]
-set slew_misses [sta::max_slew_violation_count]
+set slew_misses [slew_violations]
 set round_made 0
 
 # ----------------------------------------------------------------------------
@@ -62,7 +91,9 @@ if {$worst < 0 || $slew_misses > 0} {
 
     # Extracted wires give the long scan_en branches more slew than the
     # placement estimate did, and scan_en is held by case analysis.
-    repair_design -case_ports
+    set held [free_held_inputs]
+    repair_design -case_ports -slew_margin $eco_slew_margin
+    hold_inputs $held
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold  -hold_margin  $eco_hold_margin
 
@@ -139,7 +170,7 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/eco_ho
 set summary [open $build_dir/eco_summary.rpt w]
 puts $summary [format "%-24s %d" round_made $round_made]
 puts $summary [format "%-24s %d" slew_misses_before $slew_misses]
-puts $summary [format "%-24s %d" slew_misses_after [sta::max_slew_violation_count]]
+puts $summary [format "%-24s %d" slew_misses_after [slew_violations]]
 foreach scene $corners {
     foreach check {setup hold} {
         puts $summary [format "%-24s %.1f" ${scene}_${check}_before_ps [dict get $before $scene $check]]

@@ -41,10 +41,12 @@ estimate_parasitics -placement
 # buffer tree that shift mode relies on.
 repair_design -case_ports
 
-# The router's timer reads less slew on long resistive wires than sign-off's
-# does (143 against 586 ps on one scan_en branch of 97 um and 5 kohm behind an
-# INVx1), so every buffer and inverter of the scan_en tree is raised to at
-# least the drive of the listed cells.
+# The router's timer gives a net held by case analysis no transition at its
+# driver, so repair at this stage leaves the scan_en tree with small drivers
+# (sign-off read 586 ps behind one INVx1 where this timer read 143). Every
+# buffer and inverter of the tree is raised to at least the drive of the
+# listed cells, which keeps the routed tree within the slew limit before the
+# ECO stage.
 set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
 while {[llength $pending]} {
     set net     [lindex $pending 0]
