@@ -125,9 +125,16 @@ SIGNOFF_THREADS ?= 8
 
 # The whole sign-off run on the rebuilt layout, then the project's own checks
 # of the targets that it does not measure
+SIGNOFF_BUILD := build/signoff/$(DESIGN)
+
+# The clock check and the path report read the parasitics of the sign-off
+# run, so that they measure on its extraction.
 signoff: handoff picture-final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks \
+	    CHECK_CLOCK_SPEF_SS=$(SIGNOFF_BUILD)/parasitics/SS.spef \
+	    CHECK_CLOCK_SPEF_FF=$(SIGNOFF_BUILD)/parasitics/FF.spef
+	$(MAKE) --no-print-directory report-paths
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -7,8 +7,11 @@ CHECK_BUILD         ?= build/checks
 CHECK_THREADS       ?= 4
 
 CHECK_CLOCK_LAYOUT  ?= $(CHECK_DESIGN_BUILD)/final/mvr.def
-CHECK_CLOCK_SPEF    ?= $(CHECK_DESIGN_BUILD)/eco.spef
 CHECK_CLOCK_CORNERS ?= SS FF
+CHECK_CLOCK_SPEF    ?= $(CHECK_DESIGN_BUILD)/eco.spef
+CHECK_CLOCK_SPEF_SS ?= $(CHECK_CLOCK_SPEF)
+CHECK_CLOCK_SPEF_TT ?= $(CHECK_CLOCK_SPEF)
+CHECK_CLOCK_SPEF_FF ?= $(CHECK_CLOCK_SPEF)
 CHECK_VT_DESIGN     ?= $(CHECK_DESIGN_BUILD)/final/mvr.def
 CHECK_SYNTH_NETLIST ?= $(CHECK_DESIGN_BUILD)/synth.v
 CHECK_FLOORPLAN     ?= $(CHECK_DESIGN_BUILD)/floorplan.def
@@ -39,9 +42,13 @@ define run_layout_check
 	if [ $$status -ne 0 ]; then echo "$(1): see $(CHECK_BUILD)/$(1)/$(1).log"; exit 1; fi
 endef
 
+# One SPEF a corner. The flow's own extraction serves every corner unless a
+# corner's file is given, as sign-off's are under make signoff.
+CHECK_CLOCK_SPEFS = $(foreach corner,$(CHECK_CLOCK_CORNERS),$(corner)=$(CHECK_CLOCK_SPEF_$(corner)))
+
 check-clock: $(CHECK_CLOCK_LAYOUT)
 	$(call run_layout_check,clock_tree,checks/clock_tree.tcl, \
-	    CHECK_LAYOUT=$(CHECK_CLOCK_LAYOUT) CHECK_SPEF="$(CHECK_CLOCK_SPEF)" CHECK_CORNERS="$(CHECK_CLOCK_CORNERS)")
+	    CHECK_LAYOUT=$(CHECK_CLOCK_LAYOUT) CHECK_SPEF="$(CHECK_CLOCK_SPEFS)" CHECK_CORNERS="$(CHECK_CLOCK_CORNERS)")
 
 check-vt: $(CHECK_VT_DESIGN)
 	$(call run_layout_check,vt_share,checks/vt_share.tcl,CHECK_DESIGN=$(CHECK_VT_DESIGN))
@@ -59,3 +66,43 @@ check-scan: $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_REPORT)
 	    tclsh checks/scan_shift.tcl $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_REPORT) $(CHECK_BUILD)/scan
 
 check-x: xcheck
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+CHECK_SIGNOFF_BUILD  ?= build/signoff/mvr
+CHECK_PATHS_LAYOUT   ?= $(CHECK_DESIGN_BUILD)/final/mvr.def
+CHECK_PATHS_SPEF_SS  ?= $(CHECK_SIGNOFF_BUILD)/parasitics/SS.spef
+CHECK_PATHS_SPEF_FF  ?= $(CHECK_SIGNOFF_BUILD)/parasitics/FF.spef
+CHECK_PATHS_LIBERTY  ?= $(CHECK_SIGNOFF_BUILD)/liberty
+CHECK_PATHS_REPORT   ?= $(CHECK_SIGNOFF_BUILD)/report.json
+CHECK_PATHS_SIDES_SS ?= setup hold
+CHECK_PATHS_SIDES_FF ?= hold
+CHECK_PATHS_RUNS     ?= func_SS shift_SS func_FF shift_FF
+
+.PHONY: report-paths $(addprefix report-paths-,$(CHECK_PATHS_RUNS))
+
+# Worst paths of each mode and corner, one timer session each, sorted into
+# classes, with the summary of every run
+report-paths: $(addprefix report-paths-,$(CHECK_PATHS_RUNS))
+	@{ printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' mode corner check class in_top endpoints worst_ps wire_held no_wire_ps; \
+	    for run in $(CHECK_PATHS_RUNS); do cat $(CHECK_BUILD)/paths/$$run.summary; done; } \
+	    | column -t -s $$'\t' > $(CHECK_BUILD)/paths/summary.rpt
+	@cat $(CHECK_BUILD)/paths/summary.rpt
+
+$(addprefix report-paths-,$(CHECK_PATHS_RUNS)): report-paths-%: $(CHECK_PATHS_LAYOUT)
+	@mkdir -p $(CHECK_BUILD)/paths
+	@run=$*; mode=$${run%_*}; corner=$${run#*_}; \
+	    case $$corner in SS) spef=$(CHECK_PATHS_SPEF_SS); sides="$(CHECK_PATHS_SIDES_SS)";; \
+	                     FF) spef=$(CHECK_PATHS_SPEF_FF); sides="$(CHECK_PATHS_SIDES_FF)";; \
+	                     *)  echo "report-paths: no parasitics for corner $$corner"; exit 1;; esac; \
+	    CHECK_LAYOUT=$(CHECK_PATHS_LAYOUT) CHECK_SPEF=$$spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_SIDES="$$sides" CHECK_LIBERTY_DIR=$(CHECK_PATHS_LIBERTY) CHECK_SIGNOFF_REPORT=$(CHECK_PATHS_REPORT) \
+	    FLOW_BUILD=$(CHECK_BUILD)/paths FLOW_THREADS=$(CHECK_THREADS) \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/path_classes.tcl \
+	    > $(CHECK_BUILD)/paths/$$run.log 2>&1; \
+	    status=$$?; \
+	    grep '^path_classes:' $(CHECK_BUILD)/paths/$$run.log; \
+	    if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' $(CHECK_BUILD)/paths/$$run.log; \
+	        echo "report-paths: see $(CHECK_BUILD)/paths/$$run.log"; exit 1; fi

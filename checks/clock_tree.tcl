@@ -9,6 +9,23 @@ set layout  $::env(CHECK_LAYOUT)
 set corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : {SS FF}}]
 set spefs   [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : {}}]
 
+# One file for every corner, or CORNER=FILE for each
+if {[llength $spefs] == 1 && ![string match *=* $spefs]} {
+    set spefs [lmap corner $corners { string cat $corner = $spefs }]
+}
+foreach pair $spefs {
+    lassign [split $pair =] corner file
+    set spef_file($corner) $file
+}
+foreach corner $corners {
+    if {![info exists spef_file($corner)] || $spef_file($corner) eq ""} {
+        error "no parasitics given for corner $corner (CHECK_SPEF: $spefs)"
+    }
+    if {![file readable $spef_file($corner)]} {
+        error "cannot read the parasitics of corner $corner: $spef_file($corner)"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Views and layout
 # ----------------------------------------------------------------------------
@@ -68,30 +85,101 @@ foreach mode $modes {
 set_mode shift
 unset_case_analysis [get_ports scan_en]
 
-if {[llength $spefs] == 1 && ![string match *=* $spefs]} {
-    set spefs [lmap corner $corners { string cat $corner = $spefs }]
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Every net of the SPEF must be a net of the layout, and every signal net of
+# the layout with a driver and a load must have parasitics. A file from
+# another layout, or one cut short, then fails here instead of leaving nets
+# with wire-free delays.
+set block [ord::get_db_block]
+set layout_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    dict set layout_nets [string map {\\ {}} [$net getName]] [expr {$terms >= 2}]
 }
-foreach pair $spefs {
-    lassign [split $pair =] corner file
+
+set spef_names_script {
+    /^\*[A-Z_]+/ { map = ($1 == "*NAME_MAP") }
+    map && /^\*[0-9]+ / { name[$1] = $2; next }
+    /^\*DESIGN / { print "design", $2 }
+    /^\*D_NET / { net = $2; if (net in name) net = name[net]; print "net", net }
+}
+
+set spef_faults 0
+foreach corner $corners {
+    set file $spef_file($corner)
+    set design ""
+    set spef_nets [dict create]
+    foreach line [split [exec awk $spef_names_script $file] \n] {
+        if {![regexp {^(\S+) (.*)$} $line -> kind name]} continue
+        if {$kind eq "design"} {
+            set design [string trim $name \"]
+        } elseif {$kind eq "net"} {
+            dict set spef_nets [string map {\\ {}} $name] 1
+        }
+    }
+    set foreign {}
+    dict for {name -} $spef_nets {
+        if {![dict exists $layout_nets $name]} { lappend foreign $name }
+    }
+    set bare {}
+    dict for {name loaded} $layout_nets {
+        if {$loaded && ![dict exists $spef_nets $name]} { lappend bare $name }
+    }
+    set faults {}
+    if {$design ne [$block getName]} { lappend faults "design \"$design\" is not [$block getName]" }
+    if {[llength $foreign]} { lappend faults "[llength $foreign] nets not in the layout ([lrange $foreign 0 2])" }
+    if {[llength $bare]} { lappend faults "[llength $bare] loaded nets without parasitics ([lrange $bare 0 2])" }
+    puts [format "parasitics %-3s %s: %d nets, %s" $corner $file [dict size $spef_nets] \
+        [expr {[llength $faults] ? "FAIL ([join $faults {, }])" : "names match the layout"}]]
+    if {[llength $faults]} { incr spef_faults }
+
     read_spef -name $corner $file
 }
 
 foreach mode $modes {
     foreach corner $corners {
-        set scene_args [list -mode $mode -liberty $corner_libs($corner)]
-        if {[llength $spefs] > 0} {
-            lappend scene_args -spef $corner
-        }
-        define_scene ${mode}_$corner {*}$scene_args
+        define_scene ${mode}_$corner -mode $mode -liberty $corner_libs($corner) -spef $corner
     }
 }
 
-if {[llength $spefs] > 0} {
-    puts "parasitics: $spefs"
-} else {
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-    puts "parasitics: placement estimate"
+# The timer's own list of drivers without parasitics, per file. A driver
+# whose net has no load has no parasitics in any SPEF, so it is left out.
+proc loaded_net {block instances name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {^(.*)/([^/]+)$} $name -> instance term]} {
+        if {![dict exists $instances $instance]} { return 1 }
+        set pin [[dict get $instances $instance] findITerm $term]
+    } else {
+        set pin [$block findBTerm $name]
+    }
+    if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} { return 0 }
+    expr {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}
+}
+
+set instances [dict create]
+foreach instance [$block getInsts] {
+    dict set instances [string map {\\ {}} [$instance getName]] $instance
+}
+foreach corner $corners {
+    with_output_to_variable text [list report_parasitic_annotation -name $corner -report_unannotated]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "cannot read the parasitic annotation of corner $corner"
+    }
+    set bare {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s+(\S+)$} $line -> name] && [loaded_net $block $instances $name]} {
+            lappend bare $name
+        }
+    }
+    set verdict [expr {[llength $bare] + $partial ? "FAIL" : "pass"}]
+    puts [format "annotation %-3s %d unannotated drivers, %d of them loaded (%s), %d partially annotated: %s" \
+        $corner $unannotated [llength $bare] [lrange $bare 0 2] $partial $verdict]
+    if {$verdict eq "FAIL"} { incr spef_faults }
 }
 
 # ----------------------------------------------------------------------------
@@ -101,7 +189,6 @@ if {[llength $spefs] > 0} {
 # From each clock port through every cell whose output carries the clock.
 # A cell whose outputs carry no clock is a sink of the tree.
 set clocks {clk apb_clk}
-set block  [ord::get_db_block]
 foreach clock $clocks {
     set tree_pins($clock) [get_ports $clock]
     set sinks($clock) {}
@@ -294,6 +381,8 @@ foreach clock $clocks {
 # ----------------------------------------------------------------------------
 
 puts ""
+incr checks [expr {2 * [llength $corners]}]
+incr failed $spef_faults
 if {$failed > 0} {
     puts "clock_tree: FAIL ($failed of $checks checks)"
     exit 1
