@@ -342,6 +342,7 @@ foreach port {clk apb_clk} {
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again now that it stands.
 read_corner_timing
+hold_port_nets
 set_wire_rc -clock -layer $tree_wire_layer
 estimate_parasitics -placement
 

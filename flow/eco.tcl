@@ -10,6 +10,7 @@ set started [clock seconds]
 read_corner_views
 read_db $build_dir/route.odb
 read_corner_timing
+hold_port_nets
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

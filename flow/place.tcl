@@ -34,6 +34,7 @@ foreach name {scan_en test_mode} {
     insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R \
         -buffer_name ${name}_port_buffer -net_name ${name}_port
 }
+hold_port_nets
 
 estimate_parasitics -placement
 

@@ -129,3 +129,26 @@ proc read_timing {} {
     read_sdc $::sdc_file
     source $::platform/setRC.tcl
 }
+
+# Each signal port keeps its own buffer beside the pin. Repair may not buffer
+# or rebuffer the net between them, since a cell that it puts there is placed
+# near the loads and leaves the port with tens of um of wire, a pin
+# capacitance of up to 12.6 fF and a hold slack that rests on that wire.
+# Clock ports are left to the tree.
+proc hold_port_nets {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set held 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        $net setDoNotTouch 1
+        incr held
+    }
+    puts "hold_port_nets: $held port nets held"
+}
