@@ -37,6 +37,11 @@ run_picture = FLOW_BUILD=$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit 
 # $(1) build folder, $(2) script, $(3) mode
 run_open_timer = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) FLOW_MODE=$(3) openroad -no_init -threads $(THREADS) -exit $(2)
 
+# The layout tool's extractor gave the hand-off views port arcs up to 17 ps
+# apart from sign-off's, so OpenROAD extracts for them.
+# $(1) build folder, $(2) script
+run_open_layout = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit $(2)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
