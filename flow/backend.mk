@@ -32,7 +32,7 @@ STAMP_route   := $(BUILD)/cts.odb flow/route.tcl $(LAYOUT_INPUTS)
 STAMP_eco     := $(BUILD)/route.odb flow/eco.tcl $(LAYOUT_INPUTS)
 STAMP_finish  := $(BUILD)/eco.odb flow/finish.tcl $(SETTINGS) $(BACKEND_SETTINGS)
 STAMP_gds     := $(FINAL)/mvr.def flow/merge_gds.py
-STAMP_handoff := $(FINAL)/mvr.odb $(FINAL)/mvr.gds flow/handoff_abstract.tcl flow/handoff_views.tcl $(LAYOUT_INPUTS)
+STAMP_handoff := $(FINAL)/mvr.odb $(FINAL)/mvr.def $(FINAL)/mvr.gds flow/handoff_abstract.tcl flow/handoff_parasitics.tcl flow/handoff_views.tcl $(LAYOUT_INPUTS)
 
 $(BUILD)/cts.stamp:     $(BUILD)/place.odb
 $(BUILD)/route.stamp:   $(BUILD)/cts.odb
@@ -99,6 +99,20 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,mvr.lef mvr.v mvr.sdc mvr_pins.txt mvr.
 handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_VIEWS) &: $(BUILD)/handoff.stamp
 	$(call run_layout,$(BUILD),flow/handoff_abstract.tcl) 2>&1 | tee $(BUILD)/handoff_abstract.log
+	$(call run_open_layout,$(BUILD),flow/handoff_parasitics.tcl) 2>&1 | tee $(BUILD)/handoff_parasitics.log
 	HANDOFF_CORNER=ss $(call run_layout,$(BUILD),flow/handoff_views.tcl) 2>&1 | tee $(BUILD)/handoff_ss.log
 	HANDOFF_CORNER=ff $(call run_layout,$(BUILD),flow/handoff_views.tcl) 2>&1 | tee $(BUILD)/handoff_ff.log
 	cp $(FINAL)/mvr.gds $(HANDOFF)/mvr.gds
+
+# ----------------------------------------------------------------------------
+# Committed copies of the hand-off views
+# ----------------------------------------------------------------------------
+
+# The integration owner's views are kept in handoff/, and sign-off holds them
+# equal to the ones just built. GDS, netlist and parasitics stay in the build.
+HANDOFF_COMMITTED := mvr.lef mvr.sdc mvr_pins.txt mvr_ss.lib mvr_ff.lib
+
+.PHONY: handoff-commit
+handoff-commit: $(HANDOFF_VIEWS)
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) handoff/
