@@ -21,10 +21,11 @@ XCHECK_BUILD        ?= $(CHECK_BUILD)/xcheck
 XCHECK_THREADS      ?= $(CHECK_THREADS)
 
 include tools/xcheck.mk
+include checks/handoff.mk
 
 .PHONY: checks check-clock check-vt check-utilization check-scan check-x
 
-checks: check-clock check-vt check-utilization check-scan check-x
+checks: check-clock check-vt check-utilization check-scan check-x check-handoff
 
 # ----------------------------------------------------------------------------
 # Layout checks in OpenROAD
