@@ -94,3 +94,27 @@ from   = ["apb_rst_n"]
 to     = ["u_apb_reset_sync.release_first"]
 modes  = ["func"]
 reason = "APB reset pin, asserted and released through two flops of apb_clk"
+
+# ---------------------------------------------------------------------------
+# Committed hand-off views
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/mvr.lef"
+built     = "build/mvr/handoff/mvr.lef"
+
+[[rebuilt]]
+committed = "handoff/mvr.sdc"
+built     = "build/mvr/handoff/mvr.sdc"
+
+[[rebuilt]]
+committed = "handoff/mvr_pins.txt"
+built     = "build/mvr/handoff/mvr_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/mvr_ss.lib"
+built     = "build/mvr/handoff/mvr_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/mvr_ff.lib"
+built     = "build/mvr/handoff/mvr_ff.lib"
