@@ -457,33 +457,235 @@ times the height, that is 138.56 um high, rounded to 513 rows of 0.27 um
 (138.51 um), and 207.90 um wide (3,850 sites of 0.054 um). A margin of
 2.16 um on every side gives a die of 212.22 x 142.83 um (30,311 um2).
 
+The measured figures of sections 9.4 to 9.7 come from run 19
+(commit ba02337), which passed sign-off in run 20.
+
 9.2 Macros and pins
 -------------------
 
-Data flows west to east. The following table gives the macro placement.
+Data flows west to east. The following table gives the lower left corner of
+each macro.
 
-=========================  =============================  ============  ==========
-Instance                   Place                          Orientation   Pins face
-=========================  =============================  ============  ==========
-``u_cand_mem0``            west edge, centred             MY            east
-``u_cand_mem1``            east of a 27 um channel        R0            west
-``u_msg_mem_n``, ``_s``,   north row, east of the         R0            west
-``u_edge_mem``             candidate memories
-``u_msg_mem_w``, ``_e``    south row, below N and S       MX            west
-=========================  =============================  ============  ==========
+=========================  ================  ============  ==========
+Instance                   Origin (um)       Orientation   Pins face
+=========================  ================  ============  ==========
+``u_cand_mem0``            2.16, 29.42       MY            east
+``u_cand_mem1``            62.42, 29.42      R0            west
+``u_msg_mem_n``            115.67, 93.70     R0            west
+``u_msg_mem_s``            152.39, 93.70     R0            west
+``u_edge_mem``             189.11, 113.95    R0            west
+``u_msg_mem_w``            115.67, 7.27      MX            west
+``u_msg_mem_e``            152.39, 7.27      MX            west
+=========================  ================  ============  ==========
 
-The candidate memories face their pins into one channel, which holds the
-loader's write register, the capture and hold registers of about 530 pins.
-Each macro keeps a halo of 5 um, and 10 um on its pin edge. The message
-memories stand 20 um apart and one halo off the core edge, and every macro
-is moved by less than half a pitch so that its M4 pins lie on M4 tracks.
-The lanes fill the centre between the two rows of message memories.
+The candidate memories are centred on the west edge and face their pins
+into one shared channel. The message memories stand in two columns east of
+them, north and south of the lanes, and the edge memory forms a third
+column in the north row. Each macro keeps a halo of 5 um, and 10 um on its
+pin edge. The message memories stand one halo off the core edge, and every
+macro is moved by less than half a pitch so that its M4 pins lie on M4
+tracks.
 
-The input stream, the APB port, the resets and the scan inputs sit on the
-west edge, the output stream and the scan outputs on the east edge, and
-``clk`` at the southwest corner. Signals and clocks route on M2 to M7.
+The following table gives the macro pins from the kit's LEF views. Every
+signal pin is an M4 stub on the macro's left edge in R0, with read data
+lowest, then write data, then address and control. An obstruction covers
+M1 to M4 over the whole macro, so only M5 to M7 cross it.
 
-9.3 Power grid
+==================  ==============  ===========  =========
+Macro               Size (um)       Signal pins  Pitch
+==================  ==============  ===========  =========
+fakeram7_256x256    33.25 x 84.0    523          0.144 um
+fakeram_256x64      16.72 x 42.0    139          0.288 um
+fakeram7_128x64     16.72 x 21.6    138          0.144 um
+==================  ==============  ===========  =========
+
+The input stream and the core reset (y from 20.6 to 24.4 um) sit on the
+west edge below the candidate memories, and the APB port, ``apb_clk``,
+``apb_rst_n`` and the scan inputs (y from 118.4 to 139.7 um) above them.
+The output stream (y from 5.4 to 59.4 um) and the scan outputs sit on the
+east edge, and ``clk`` at the southwest corner (y = 2.7 um). Pins are on M4
+and M6. Signals route on M2 to M7, and the clock nets above the register
+leaves, the trunk among them, on M6 and M7.
+
+9.3 Routing tracks
+------------------
+
+The following table gives the routing tracks that the floorplan lays on
+the whole die, from the kit's technology view.
+
+=======  ==========  ====================  ==============
+Layer    Direction   Pitch                 Tracks per um
+=======  ==========  ====================  ==============
+M2       horizontal  7 tracks a 0.27 row   25.9
+M3       vertical    0.036 um              27.8
+M4       horizontal  0.048 um              20.8
+M5       vertical    0.048 um              20.8
+M6       horizontal  0.064 um              15.6
+M7       vertical    0.064 um              15.6
+=======  ==========  ====================  ==============
+
+Global routing derates every layer from M2 to M7 by 0.20. The supply
+straps take further tracks (M5 and M6 straps every 5.4 um, M7 straps every
+10.8 um), and each rail takes one M2 track in seven. The derated tracks
+quoted below are counted per 0.57 um gcell with all of these removed.
+
+9.4 Candidate channel
+---------------------
+
+The channel between the candidate memories is 27 um wide. It holds the
+10 um pin halo of each memory and 7.01 um of rows between them. Its width
+is set by the registers that must sit beside the memory pins, not by the
+routing tracks.
+
+The rows hold the loader's 256-bit write register, which drives the write
+data of both memories, and the capture and hold registers of the read data
+(256 and 256 for the source word, 136 and 136 for the target vectors).
+These 1,040 registers take 379 um2 as scan flops of 0.3645 um2. At the
+placement density of 0.62 they need 611 um2, which over the memories'
+height of 84 um is a strip 7.3 um wide, rounded to 7.01 um of whole sites.
+A channel that was all halo would push these registers away from the pins.
+
+The 1,046 signal pins of the two memories open into the channel on M4. The
+512 write data pins end at the write register inside it. The read data
+(512 wires) and the address and control (22 wires) leave it, and even if
+all 534 left through one end they would take 43% of its vertical tracks.
+
+The following table gives the wires that cross the channel's boundaries,
+against the derated tracks of section 9.3. A wire is one net's route guide
+on one layer in one gcell of the cut, read at the gcell boundary nearest to
+the cut line.
+
+==========================================  ==========  ======  =======  =====
+Cut                                         Layers      Wires   Tracks   Use
+==========================================  ==========  ======  =======  =====
+South end (y = 29.4 um, 27 um wide)         M3, M5, M7  414     1,251    33%
+North end (y = 113.4 um, 27 um wide)        M3, M5, M7  461     1,259    37%
+Middle (y = 71 um, 27 um wide)              M3, M5, M7  477     1,251    38%
+West to east at the centre (84 um high)     M2, M4, M6  1,046   3,582    29%
+West to east over ``u_cand_mem1``           M6          126     858      15%
+==========================================  ==========  ======  =======  =====
+
+Every cut stays below 40% of its tracks. The full gcell edges of M3, M5
+and M7 gather in the channel's rows (section 9.7), where the registers'
+own pins add to the wires. In the placed design the strip of rows (x from
+45.41 to 52.42 um, y from 29.42 to 113.42 um) holds 2,245 cells, among them
+233 of the 256 write register flops and 188 of the 784 capture and hold
+registers. The other 596 capture and hold registers sit north and south of
+the candidate memories.
+
+9.5 Message gaps
+----------------
+
+The message memory columns stand 20 um apart. The gap holds the 5 um back
+halo of the western column, 5 um of rows and the 10 um pin halo of the
+eastern column, and the same gap separates ``u_cand_mem1`` from the first
+column. A message memory has 3.3 signal pins per um of edge, half the
+density of a candidate memory, so the gap needs no register strip of its
+own. Its rows take logic of the units around it.
+
+The following table gives the wires that cross the gap between the first
+and second column and the memories beside it, counted as in section 9.4.
+
+==========================================  ==========  ======  =======  =====
+Cut                                         Layers      Wires   Tracks   Use
+==========================================  ==========  ======  =======  =====
+Along the gap (y = 115 um, 20 um wide)      M3, M5, M7  171     917      19%
+West to east in the gap (y 93.7 to 135.7)   M2, M4, M6  292     1,959    15%
+West to east over ``u_msg_mem_n``           M6          332     431      77%
+West to east over ``u_msg_mem_w``           M6          343     424      81%
+==========================================  ==========  ======  =======  =====
+
+The gaps are lightly used. The limit of this part of the floorplan is M6
+across the message memories, the only horizontal layer above their
+obstruction. It carries the read data of the message memories, which
+leaves their west pins and crosses the memories eastwards to the belief
+adder (section 9.6).
+
+9.6 Unit placement
+------------------
+
+The floorplan gives the placer no regions, so the units sit where timing
+driven placement puts them around the macros and pins. Synthesis keeps
+hierarchical names on registers only. The following table gives each
+unit's registers in the placed design, with their centroid and the range
+that holds the middle 80% of them in each direction. In the final layout
+every figure is within 1 um of these.
+
+==================  =========  ===============  ===============  ===============
+Unit                Registers  Centroid (um)    x, 80% (um)      y, 80% (um)
+==================  =========  ===============  ===============  ===============
+``u_stream_in``     319        43.8, 99.7       19.7 to 50.3     76.4 to 134.5
+``u_cost``          3,851      57.0, 37.3       12.4 to 138.5    4.6 to 125.8
+lanes (8)           1,792      128.7, 91.2      48.1 to 191.6    57.8 to 133.9
+``u_belief``        728        180.9, 54.9      174.3 to 192.9   32.4 to 101.5
+``u_norm``          380        200.8, 67.8      196.2 to 206.8   44.3 to 93.4
+``u_decide``        266        184.9, 27.4      178.6 to 202.1   9.4 to 52.9
+``u_stream_out``    664        204.3, 32.8      199.5 to 208.6   7.0 to 64.8
+``u_seq``           813        169.5, 112.7     92.0 to 205.8    97.2 to 138.5
+``u_apb``           57         3.4, 126.8       2.3 to 4.5       120.4 to 133.4
+``u_cdc``           144        7.3, 129.8       4.3 to 10.1      121.0 to 137.4
+==================  =========  ===============  ===============  ===============
+
+The placement follows the data flow. The loader's write register sits in
+the candidate channel and its framing registers in the northwest corner.
+The data-cost unit's capture registers sit around the candidate memories,
+and its source delay line spreads east along the south edge. The lanes
+take the centre and the north half, where the source broadcast from the
+west meets the message memories. The belief adder sits east of the second
+message column below the edge memory, with the normalizer beside it at the
+east edge. The decision unit and the output skid buffer sit in the
+southeast corner, next to the ``m_axis`` pins. The APB registers and their
+crossing stay beside the APB pins, and the sequencer spreads along the
+north edge.
+
+9.7 Routing congestion
+----------------------
+
+The route stage leaves no gcell edge over capacity after global routing.
+Its log gives no figures per layer, so its global route was repeated on the
+same clock tree database with the same settings. The route guides of the
+repeat are identical to the route stage's (SHA-256 ``4d0a7726...``). The
+following table gives the router's final congestion report of the repeat.
+
+=======  ==========  ========  =======  ==========
+Layer    Resource    Demand    Usage    Overflow
+=======  ==========  ========  =======  ==========
+M2       583,986     99,705    17.1%    0
+M3       767,832     193,414   25.2%    0
+M4       569,952     190,257   33.4%    0
+M5       754,955     122,749   16.3%    0
+M6       540,364     173,773   32.2%    0
+M7       557,540     101,207   18.2%    0
+Total    3,774,629   881,105   23.3%    0
+=======  ==========  ========  =======  ==========
+
+The router puts its tightest area at (120.8, 25.1) to (123.1, 27.4) um,
+over ``u_msg_mem_w``, at 105% of what detailed routing can fill, and finds
+0.6% of the die above 100%.
+
+The router gives no usage per gcell. The following table gives an estimate
+of it from the route guides against the tracks of each gcell edge, less the
+macros, the supply shapes and the 0.20 derating. Its demand is within 1% of
+the router's on every layer, and its resource within 3.1% on M3 to M7 (19%
+above on M2), so a single edge can be off by a track.
+
+=======  ===========  =============  ==============================================
+Layer    Worst edge   Edges at 100%  Where the full edges lie
+=======  ===========  =============  ==============================================
+M2       100%         3              south edge below ``u_cand_mem1``
+M3       100%         86             85 in the candidate channel
+M4       100%         154            between x = 51.9 and 154.5 um
+M5       100%         254            245 in the candidate channel
+M6       100%         1,809          1,476 over the message memories
+M7       100%         96             90 in the candidate channel
+=======  ===========  =============  ==============================================
+
+The estimate counts two edges over capacity on M6, where the router counts
+none. The full edges gather where sections 9.4 and 9.5 expect them, in the
+channel's rows (x from 44.7 to 52.2 um) and on M6 over the message
+memories.
+
+9.8 Power grid
 --------------
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the
@@ -492,18 +694,18 @@ straps at 10.8 and 21.6 um. The M8 straps are the block's supply pins. For
 the static drop each 256x256 memory is taken at 8 mW and each smaller one
 at 3 mW.
 
-9.4 Clock tree
+9.9 Clock tree
 --------------
 
-The core clock enters at the southwest corner. A trunk of SLVT buffers at
-most 150 um apart, on M6 and M7 with double spacing, carries it to the
-tree's root at the centre of the lane registers. The tree below is built
-with a skew bound of 40 ps. The SRAM clock pins are taken off the clock
-before the tree is built and hung on it afterwards, each at a point no
-later than the registers that feed the memory, so that its input hold
-needs about one buffer a pin and its read stage is not shortened.
-``apb_clk`` has its own small tree. The budget is 350 ps of insertion
-delay and 80 ps of skew at every sink, at SS.
+The core clock enters at the southwest corner. A trunk of three SLVT
+buffers at most 150 um apart, on M6 and M7 with double spacing, carries it
+216.5 um to the tree's root at the centre of the lane registers
+(127.8, 91.4 um). The tree below is built with a skew bound of 40 ps. The
+SRAM clock pins are taken off the clock before the tree is built and hung
+on it afterwards, each at a point no later than the registers that feed the
+memory, so that its input hold needs about one buffer a pin and its read
+stage is not shortened. ``apb_clk`` has its own small tree. The budget is
+350 ps of insertion delay and 80 ps of skew at every sink, at SS.
 
 10. RTL freeze
 ==============
