@@ -117,6 +117,13 @@ ci-flow: check-place check-floorplan
 include flow/backend.mk
 include checks/checks.mk
 
+# Port table of the integration notes, from the hand-off views
+PORT_VIEWS ?= $(BUILD)/handoff
+
+.PHONY: port-table
+port-table: $(addprefix $(PORT_VIEWS)/,mvr_pins.txt mvr.lef mvr_ss.lib mvr.sdc)
+	python3 doc/port_table.py --views $(PORT_VIEWS) --out doc/ports.rst
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
