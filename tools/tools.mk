@@ -27,6 +27,12 @@ run_synthesis = gatesyn tools/synth.tcl $(1) $(2) $(3)
 # $(1) build folder, $(2) stage script
 run_layout = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) laypnr -exit $(2)
 
+# Hand-off timing models, with the layout tool's own settings for them
+MODEL_HOOK := tools/hooks/timing_model.tcl
+
+# $(1) build folder, $(2) model script
+run_model = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) FLOW_MODEL_HOOK=$(MODEL_HOOK) laypnr -exit $(2)
+
 # The layout tool draws no picture, so OpenROAD reads the DEF for it.
 # $(1) build folder, $(2) picture script
 run_picture = FLOW_BUILD=$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(2)
