@@ -32,7 +32,7 @@ STAMP_route   := $(BUILD)/cts.odb flow/route.tcl $(LAYOUT_INPUTS)
 STAMP_eco     := $(BUILD)/route.odb flow/eco.tcl $(LAYOUT_INPUTS)
 STAMP_finish  := $(BUILD)/eco.odb flow/finish.tcl $(SETTINGS) $(BACKEND_SETTINGS)
 STAMP_gds     := $(FINAL)/mvr.def flow/merge_gds.py
-STAMP_handoff := $(FINAL)/mvr.odb $(FINAL)/mvr.def $(FINAL)/mvr.gds flow/handoff_abstract.tcl flow/handoff_parasitics.tcl flow/handoff_views.tcl $(LAYOUT_INPUTS)
+STAMP_handoff := $(FINAL)/mvr.odb $(FINAL)/mvr.def $(FINAL)/mvr.gds flow/handoff_abstract.tcl flow/handoff_parasitics.tcl flow/handoff_views.tcl $(MODEL_HOOK) $(LAYOUT_INPUTS)
 
 $(BUILD)/cts.stamp:     $(BUILD)/place.odb
 $(BUILD)/route.stamp:   $(BUILD)/cts.odb
@@ -100,8 +100,8 @@ handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_VIEWS) &: $(BUILD)/handoff.stamp
 	$(call run_layout,$(BUILD),flow/handoff_abstract.tcl) 2>&1 | tee $(BUILD)/handoff_abstract.log
 	$(call run_open_layout,$(BUILD),flow/handoff_parasitics.tcl) 2>&1 | tee $(BUILD)/handoff_parasitics.log
-	HANDOFF_CORNER=ss $(call run_layout,$(BUILD),flow/handoff_views.tcl) 2>&1 | tee $(BUILD)/handoff_ss.log
-	HANDOFF_CORNER=ff $(call run_layout,$(BUILD),flow/handoff_views.tcl) 2>&1 | tee $(BUILD)/handoff_ff.log
+	HANDOFF_CORNER=ss $(call run_model,$(BUILD),flow/handoff_views.tcl) 2>&1 | tee $(BUILD)/handoff_ss.log
+	HANDOFF_CORNER=ff $(call run_model,$(BUILD),flow/handoff_views.tcl) 2>&1 | tee $(BUILD)/handoff_ff.log
 	cp $(FINAL)/mvr.gds $(HANDOFF)/mvr.gds
 
 # ----------------------------------------------------------------------------

@@ -50,6 +50,9 @@ set_propagated_clock [all_clocks]
 # The parasitics are those of handoff_parasitics.tcl, the same as sign-off's.
 read_spef $view_dir/mvr_$corner.spef
 
+# Settings of the timer for the model, which the make rule names
+source $::env(FLOW_MODEL_HOOK)
+
 write_timing_model -library_name mvr_$corner -cell_name mvr $view_dir/mvr_$corner.lib
 
 # The router's first line, which names it and its build, gives way to one
