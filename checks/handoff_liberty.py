@@ -31,6 +31,9 @@ CAP_TOLERANCE_SHARE = 0.03
 
 CLOCKS = ("clk", "apb_clk")
 
+CHECKS = ("setup", "hold")
+TRANSITIONS = ("rise", "fall")
+
 GROUPS = [
     ("stream_in", r"s_axis_.*"),
     ("stream_out", r"m_axis_.*"),
@@ -67,12 +70,19 @@ def read_ports(path):
         fail(f"cannot read {path}: {error}")
     for line in lines:
         fields = line.split("\t")
-        if fields[0] == "port" and len(fields) == 7:
-            name, direction, setup, hold, low, high = fields[1:]
+        if fields[0] == "port" and len(fields) == 9:
+            name, direction, setup_rise, setup_fall, hold_rise, hold_fall, low, high = fields[1:]
+            slacks = {
+                ("setup", "rise"): number(setup_rise),
+                ("setup", "fall"): number(setup_fall),
+                ("hold", "rise"): number(hold_rise),
+                ("hold", "fall"): number(hold_fall),
+            }
             ports[name] = {
                 "direction": direction,
-                "setup": number(setup),
-                "hold": number(hold),
+                "slacks": slacks,
+                "setup": min(slacks[("setup", "rise")], slacks[("setup", "fall")]),
+                "hold": min(slacks[("hold", "rise")], slacks[("hold", "fall")]),
                 "cap": None if high == "-" else number(high),
             }
         elif fields[0] == "latency" and len(fields) == 4:
@@ -137,38 +147,43 @@ def compare_arcs(arguments):
     if set(block) != set(model):
         misses.append(f"ports differ: {sorted(set(block) ^ set(model))[:5]}")
 
-    # Port arcs by way of each port's worst slack under zero budgets
+    # Port arcs by way of each port's slack under zero budgets, for each
+    # check and each data transition at the port
     summary = {}
     for name in sorted(set(block) & set(model)):
         if name in CLOCKS or name in held:
             continue
-        ours, theirs = model[name], block[name]
         group = group_of(name) or "other"
-        for check in ("setup", "hold"):
-            flat, modelled = theirs[check], model[name][check]
-            key = (group, theirs["direction"], check)
-            entry = summary.setdefault(key, {"ports": 0, "open": 0, "worst": 0.0, "low": math.inf, "high": -math.inf})
-            if math.isinf(flat) and math.isinf(modelled):
-                entry["open"] += 1
-                continue
-            if math.isinf(flat) != math.isinf(modelled):
-                misses.append(f"{name} {check}: a path in only one view (block {flat}, model {modelled})")
-                continue
-            difference = modelled - flat
-            entry["ports"] += 1
-            entry["low"] = min(entry["low"], difference)
-            entry["high"] = max(entry["high"], difference)
-            if abs(difference) > abs(entry["worst"]):
-                entry["worst"] = difference
-            if abs(difference) > SLACK_TOLERANCE_PS:
-                misses.append(f"{name} {check}: model slack {modelled:.2f} ps, block {flat:.2f} ps ({difference:+.2f})")
-    print(f"port slack, model less block, in ps at {corner} (positive: the model is optimistic):")
-    print(f"  {'group':<11} {'dir':<6} {'check':<6} {'ports':>5} {'no path':>7} {'lowest':>8} {'highest':>8}")
+        for check in CHECKS:
+            key = (group, block[name]["direction"], check)
+            entry = summary.setdefault(key, {"ports": set(), "paths": 0, "open": 0, "low": math.inf, "high": -math.inf})
+            for transition in TRANSITIONS:
+                flat = block[name]["slacks"][(check, transition)]
+                modelled = model[name]["slacks"][(check, transition)]
+                if math.isinf(flat) and math.isinf(modelled):
+                    entry["open"] += 1
+                    continue
+                if math.isinf(flat) != math.isinf(modelled):
+                    misses.append(f"{name} {check} {transition}: a path in only one view (block {flat}, model {modelled})")
+                    continue
+                difference = modelled - flat
+                entry["ports"].add(name)
+                entry["paths"] += 1
+                entry["low"] = min(entry["low"], difference)
+                entry["high"] = max(entry["high"], difference)
+                if abs(difference) > SLACK_TOLERANCE_PS:
+                    misses.append(f"{name} {check} {transition}: model slack {modelled:.2f} ps, "
+                                  f"block {flat:.2f} ps ({difference:+.2f})")
+    print(f"port slack, model less block, in ps at {corner} over rising and falling data at the port "
+          f"(positive: the model is optimistic):")
+    print(f"  {'group':<11} {'dir':<6} {'check':<6} {'ports':>5} {'paths':>5} {'no path':>7} {'lowest':>8} {'highest':>8}")
     for (group, direction, check), entry in sorted(summary.items()):
-        if entry["ports"]:
-            print(f"  {group:<11} {direction:<6} {check:<6} {entry['ports']:5d} {entry['open']:7d} {entry['low']:8.2f} {entry['high']:8.2f}")
+        ports = len(entry["ports"])
+        if entry["paths"]:
+            low, high = f"{entry['low']:8.2f}", f"{entry['high']:8.2f}"
         else:
-            print(f"  {group:<11} {direction:<6} {check:<6} {0:5d} {entry['open']:7d} {'-':>8} {'-':>8}")
+            low, high = f"{'-':>8}", f"{'-':>8}"
+        print(f"  {group:<11} {direction:<6} {check:<6} {ports:5d} {entry['paths']:5d} {entry['open']:7d} {low} {high}")
 
     # Input capacitance
     worst_cap = (0.0, "")

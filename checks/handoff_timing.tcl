@@ -185,24 +185,29 @@ proc port_capacitance {port} {
     fail "no capacitance in the net report of [get_full_name $port]"
 }
 
+# Slack is kept per data transition at the port, which is where an input's
+# path starts and an output's path ends. The worst over both transitions
+# would hide an error in the model's other table.
 set out [open $out_file w]
 set count 0
 foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
-    set setup [get_property $port slack_max]
-    set hold [get_property $port slack_min]
+    set slacks {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        lappend slacks [get_property $port $property]
+    }
 
     # An input that nothing reads has no path, whatever slack the timer gives.
     lassign {- -} low high
     if {$role eq "block" && $direction eq "input"} {
         set net [get_nets -quiet $name]
         if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-            lassign {INF INF} setup hold
+            set slacks {INF INF INF INF}
         }
         lassign [port_capacitance $port] low high
     }
-    puts $out [join [list port $name $direction $setup $hold $low $high] "\t"]
+    puts $out [join [list port $name $direction {*}$slacks $low $high] "\t"]
     incr count
 }
 
