@@ -14,9 +14,9 @@ order. Timing is at SS with scan flops, clock gates, 5% OCV and 27 ps
 setup uncertainty. Before the clock tree, clocks are ideal. Overflow is the
 placer's, DRC the router's count, and area the standard-cell area.
 
-=====  ============  ==========  ========  =========  ========  ========  =====  ==========  ===============================
+=====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)  Record
-=====  ============  ==========  ========  =========  ========  ========  =====  ==========  ===============================
+=====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 1      placement     50,101      -21.7     -32.6      -5.3      0.099     n/a    7,871.9     ``001_first_placement.rst``
 2      placement     50,101      -5.5      -7.1       -5.3      n/a       n/a    7,888.4     ``001_first_placement.rst``
 3      placement     45,721      -99.4     -115.7     -7.3      0.099     n/a    7,770.3     ``002_lane_pairs.rst``
@@ -33,13 +33,22 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 14     final         45,247      +23.6     0          +9.3      0         0      7,810.3     ``007_reset_crossings.rst``
 15     sign-off      45,247      +33.3     0          +9.5      0         0      8,162.5     ``007_reset_crossings.rst``
 16     sign-off      45,247      +33.3     0          +9.5      0         0      8,162.5     ``007_reset_crossings.rst``
-=====  ============  ==========  ========  =========  ========  ========  =====  ==========  ===============================
+17     ECO, scratch  45,247      +25.1     0          +10.1     0         0      n/a         ``008_flow_correlation.rst``
+18     ECO, scratch  45,247      +25.1     0          +10.1     0         0      n/a         ``008_flow_correlation.rst``
+19     final         45,247      +22.5     0          +9.4      0         0      8,154.5     ``009_ports_and_path_classes.rst``
+20     sign-off      45,247      +29.2     0          +9.7      0         0      8,154.5     ``009_ports_and_path_classes.rst``
+21     sign-off      45,247      +29.2     0          +9.7      0         0      8,154.5     ``010_release.rst``
+=====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 
 Hold before the clock tree is shown for reference only, since the tree and
 its hold repair follow. DRC is not applicable before routing. From run 11 on,
 WNS and hold are the worst over SS and FF after the ECO stage, from the
 flow's own extraction, and the sign-off rows give the sign-off command's
-figures (setup at SS, hold at FF). The cell counts of runs 10 to 13 are
+figures (setup at SS, hold at FF). Runs 17 and 18 were scratch builds of the
+flow of run 15 without the x8 rule of the ``scan_en`` tree, before and
+after the ECO stage's slew repair with the case-held inputs freed. Run 17
+failed the new slew guard (38 pins over) and run 18 passed sign-off's
+electrical check. Their area was not read. The cell counts of runs 10 to 13 are
 those of synthesis as the sign-off command counts them.
 
 2. Size
