@@ -38,6 +38,8 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 19     final         45,247      +22.5     0          +9.4      0         0      8,154.5     ``009_ports_and_path_classes.rst``
 20     sign-off      45,247      +29.2     0          +9.7      0         0      8,154.5     ``009_ports_and_path_classes.rst``
 21     sign-off      45,247      +29.2     0          +9.7      0         0      8,154.5     ``010_release.rst``
+22     sign-off      45,247      +29.2     0          +9.7      0         0      8,154.5     ``010_release.rst``
+23     sign-off      45,247      +29.2     0          +9.7      0         0      8,154.5     ``010_release.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 
 Hold before the clock tree is shown for reference only, since the tree and
@@ -48,7 +50,8 @@ figures (setup at SS, hold at FF). Runs 17 and 18 were scratch builds of the
 flow of run 15 without the x8 rule of the ``scan_en`` tree, before and
 after the ECO stage's slew repair with the case-held inputs freed. Run 17
 failed the new slew guard (38 pins over) and run 18 passed sign-off's
-electrical check. Their area was not read. The cell counts of runs 10 to 13 are
+electrical check. Their area was not read. Run 21 recorded ``runs/signoff.csv``, run 22 was
+the release run, and run 23 was ``make signoff`` from a fresh clone. The cell counts of runs 10 to 13 are
 those of synthesis as the sign-off command counts them.
 
 2. Size
