@@ -15,6 +15,7 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 include tools/tools.mk
 include tb/bench.mk
 include tools/fourstate.mk
+include eco/source.mk
 
 DESIGN    := mvr
 BUILD     := build/$(DESIGN)
@@ -151,7 +152,7 @@ signoff: handoff picture-final
 ci-sim:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-ci --only lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-sim ci-flow equiv early
+CI_STEPS := ci-sim ci-sim-eco ci-flow equiv early
 
 # Every step runs, and the last line counts them.
 ci:

@@ -169,3 +169,76 @@ following table lists them in the same form.
      - ``s_axis_tuser[2]`` marks every tile's first beat, and the loader
        discards beats until it after every core reset.
      - ``test=core_reset``, ``test=malformed``
+
+3. Release 1.1 review
+=====================
+
+The plan of release 1.1, the override count made as a functional ECO on the
+routed 1.0 layout (specification, sections 3.6 and 10.1), was reviewed in
+the same way before its design work. The following table lists its five
+findings in the same form. ECO sign-off names the checks and goals of
+``signoff/mvr_eco.toml``, run by ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A counter enabled by the last decision stage counts a decision again
+       in every cycle that a full output buffer stalls the core. Only
+       unstalled runs read the count, and equivalence proves the layout
+       equal to the same wrong RTL.
+     - high
+     - Count on the decision unit's registered beat valid, which the
+       advance qualifies (specification 6.4), and check the count in every
+       run.
+     - OVERRIDES read against the model at the end of all twelve runs,
+       ``test=stalls,seed=1``, ``test=stalls,seed=2`` and ``test=corners``
+       included
+   * - E2
+     - The planned ``[frozen]`` exceptions for 1.0 cells resized at their
+       origin and for new clock leaves match no change that the check
+       reports, so the check fails.
+     - medium
+     - Exceptions only for what the check reports (removed 1.0 cells, and
+       the new and spare flops under the clock tree), and a 1.0 cell is
+       resized only where the larger cell fits at its origin.
+     - ECO sign-off ``frozen``, and the goal ``cells_moved`` at 0
+   * - E3
+     - Incremental routing moves neighbouring nets and the clock trunk even
+       where they are fixed, so more nets are rerouted than the patch has,
+       and the skew with the memories (72.9 ps of 80 ps) can change. Spare
+       clusters on a regular grid land in the candidate channel's fullest
+       rows.
+     - medium
+     - The patch's nets are routed with every other net held as special
+       wiring and copied into the patched layout, and spares stay out of
+       the channel (specification 10.1).
+     - ECO sign-off goal ``nets_rerouted`` equal to the patch's nets, and
+       ``make check-clock`` on the ECO layout
+   * - E4
+     - Taking the chosen index from inside the decision stage copies the
+       whole argmin of T(k) into the patch, and the new argmin loads the
+       D(k) flops on the decision-sum path, which failed by 63 ps in run 5.
+       The plan also took the starting utilization of 53.55%, where the
+       routed layout is at about 58.7%.
+     - medium
+     - Chosen index from the output word register with the data-cost choice
+       delayed to match, each D(k) bit buffered into the new argmin, and the
+       patch's area compared with the free sites near the decision unit.
+     - slack of the decision-sum and argmin paths before and after the ECO
+       (ECO sign-off ``slack``), and the patch's cell count against its
+       bound (ECO sign-off goals)
+   * - E5
+     - A counter split with a registered carry holds a false value for one
+       cycle at each carry, and the held status word can load it in any
+       cycle.
+     - medium
+     - One plain 24-bit incrementer (specification 6.4).
+     - ECO sign-off ``equiv`` against the patched RTL, and placed timing of
+       the counter path (ECO sign-off ``slack``)

@@ -44,6 +44,7 @@ Port                    Dir   Width   Function                               Sid
 ======================  ====  ======  =====================================  ======
 
 ``scan_en``, ``test_mode`` and ``scan_in`` must be 0 in functional use.
+Release 1.1 keeps these ports, their sides and their timing.
 
 2. Input stream
 ===============
@@ -146,6 +147,7 @@ Offset   Name          Type  Content
                              bit 0 reads 1 while a transfer is pending
 0x00C    STATUS        RO    tiles finished (15:0), framing errors (23:16)
 0x010    CORE_WEIGHTS  RO    last set transferred to the core, fields as WEIGHTS
+0x014    OVERRIDES     RO    override count (23:0), from release 1.1
 =======  ============  ====  ==================================================
 
 Unused bits read 0 and are ignored on writes. WEIGHTS resets to w_amb 4,
@@ -156,6 +158,11 @@ start (specification, section 5.5).
 The tile count in STATUS counts the tiles whose last output beat has left
 the block, and the error count counts framing errors. Both wrap, and both
 restart from 0 after a core reset.
+
+From release 1.1 OVERRIDES holds the override count of the specification,
+section 3.6, which counts the output beats whose chosen index differs from
+the data-cost choice. In release 1.0 the offset 0x014 is not mapped, and an
+access to it is refused.
 
 4.2 Access
 ----------
@@ -178,11 +185,20 @@ STATUS and CORE_WEIGHTS are sent from the core by the same handshake in the
 other direction, repeated continuously. Each field is taken from one held
 word, so a read returns the old word or the new one, never a mix.
 
+From release 1.1 the held word also carries the override count in bits
+68:45, which widens it from 45 to 69 bits, and OVERRIDES is read from it in
+the same way. The core loads all fields of a held word in one cycle. The
+override count takes a beat as it enters the output buffer, and the tile
+count takes a tile only when its last beat has left the block. Once no tile
+is in flight and the handshake has run once after that, OVERRIDES and the
+STATUS tile count describe the same tiles. Before that, OVERRIDES can
+include decisions of tiles that the tile count does not yet include.
+
 4.4 Requests that meet
 ----------------------
 
 The following table gives the outcome where two requests meet on one
-register or resource.
+register or resource. The last three rows apply from release 1.1.
 
 ==================================================  ==========================================
 Case                                                Outcome
@@ -193,6 +209,9 @@ STATUS read while a new status word arrives         old or new word whole, order
 Core read and loader write on one candidate memory  core read first, loader word waits
 Output stall and input stall in the same cycle      one stall, same outcome as either
 Weight transfer completing in a tile's first cycle  applies from the tile after
+OVERRIDES read while a new status word arrives      old or new word whole, order free
+Override counted as the held word is loaded         in the next word, not in this one
+STATUS and OVERRIDES read one after the other       may come from two words while tiles run
 ==================================================  ==========================================
 
 5. Resets
@@ -204,14 +223,15 @@ Weight transfer completing in a tile's first cycle  applies from the tile after
 ``rst_n`` low returns every control register of the ``clk`` domain to its
 reset value. In flight tiles and output beats are lost. ``s_axis_tready``
 and ``m_axis_tvalid`` are 0 from the assertion until the synchronized reset
-has been released, because both follow the asynchronously asserted reset. Afterwards the loader discards input until a beat with
-``s_axis_tuser[2]`` at 1, the first tile runs as a strip's first tile, the
-edge-memory slot base is 0, the tile number and the status counts restart
-from 0, and the core uses the reset weights until the next transfer. The
-APB registers keep their values. A weight transfer in flight completes, and
-the core may or may not have taken its word. A transfer still pending when
-the core reset ends, an APPLY written during the reset included, is taken
-once the reset ends.
+has been released, because both follow the asynchronously asserted reset.
+Afterwards the loader discards input until a beat with ``s_axis_tuser[2]``
+at 1, the first tile runs as a strip's first tile, the edge-memory slot base
+is 0, the tile number and the status counts restart from 0 (from release 1.1
+the override count too), and the core uses the reset weights until the next
+transfer. The APB registers keep their values. A weight transfer in flight
+completes, and the core may or may not have taken its word. A transfer still
+pending when the core reset ends, an APPLY written during the reset
+included, is taken once the reset ends.
 
 5.2 APB reset alone
 -------------------
@@ -223,7 +243,9 @@ in flight either completes before the reset or is dropped, so the core ends
 with either its old weights or the new ones. STATUS and CORE_WEIGHTS read
 their reset values (0 and the reset weights) until the first status word
 after the reset arrives, 3 ``apb_clk`` cycles after ``apb_pready`` rises.
-CORE_WEIGHTS then tells which weights the core holds.
+CORE_WEIGHTS then tells which weights the core holds. From release 1.1
+OVERRIDES also reads 0 until that word arrives. The APB reset does not
+clear the count in the core, and that word brings it back.
 
 ``apb_pready`` falls as soon as ``apb_rst_n`` falls, because the reset
 synchronizer clears asynchronously. The APB master must be in reset at the

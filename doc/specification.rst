@@ -27,6 +27,12 @@ The port list, stream formats, register map and resets are in
 sections 2 to 4 bit for bit, and the testbench compares the RTL's output
 stream with it.
 
+Release 1.1 adds one function to release 1.0, a count of the decisions in
+which the messages override the data cost (section 3.6), readable over APB.
+It also adds spare cells for later metal fixes, and is made as an ECO on
+the routed 1.0 layout (section 10.1). Whatever this document does not mark
+as from release 1.1 holds for both releases.
+
 1.1 Parameters
 --------------
 
@@ -83,10 +89,13 @@ Lane value L(l)       min over k of (h(k) + V(k,l))                          13
 Message m(l)          min(L(l) - min over l of L(l), 255)                    8
 Decision sum T(k)     min(D(k) + all four incoming messages, 4095)           12
 Decision              lowest k with the smallest T(k)                        3
+Data-cost choice      lowest k with the smallest D(k)                        3
 ====================  =====================================================  ======
 
 The three incoming messages of a belief are those of the source block from
-every direction except the target's (section 3.2).
+every direction except the target's (section 3.2). The decision and the
+data-cost choice take ``k`` over the ``K`` candidates in use. The data-cost
+choice is used only by the override count of release 1.1.
 
 2.3 Bounds
 ----------
@@ -202,6 +211,27 @@ T(k) from its data cost and all four incoming messages (with the zeros of
 section 3.3 and the iteration-2 edge message at row 0), and sends one output
 beat with the lowest ``k`` of the smallest sum (``doc/interface.rst``,
 section 3).
+
+3.6 Override count
+------------------
+
+From release 1.1 the block counts overrides, so that the converter's
+firmware can set ``lambda`` per scene. A decision is an override when its
+chosen index differs from the block's data-cost choice (section 2.2). Every
+output beat is one decision, and the padding rows of a strip's last tile
+are counted like the others.
+
+The count is 24 bits wide and sits in the ``clk`` domain. It rises by one
+for each output beat that carries an override, in the cycle in which the
+decision unit passes that beat to the output buffer. A beat that a stall
+holds in the decision unit is counted once. The count wraps from 16,777,215
+to 0. A field of 2,040 tiles sends 522,240 beats, so 32 fields give at most
+16,711,680 overrides, fewer than the count's 16,777,216 values. The count is
+read in register OVERRIDES (``doc/interface.rst``, section 4).
+
+The reference model computes the count for every run, and the testbench
+compares OVERRIDES with it at the end of each run. No run reaches the
+wrap, which needs 16,777,216 overrides.
 
 4. Tile order
 =============
@@ -353,6 +383,9 @@ Module                  Function
 ``mvr_reset_sync``      reset synchronizer with test bypass
 ======================  ======================================================
 
+From release 1.1 ``mvr_decide`` also holds the override count (section
+6.4).
+
 6.2 Recurrence
 --------------
 
@@ -389,6 +422,29 @@ write replaces the word, there is no write mask, and read data is unknown
 in the cycle after ``ce_in`` was low. The kit ships a typical timing view
 only, so every figure that rests on SRAM timing is an estimate.
 
+6.4 Override count
+------------------
+
+From release 1.1 the decision unit forms the data-cost choice from its own
+stage-1 data-cost registers, the D(k) that also feed the decision sums. A
+tree of pairwise compares takes the higher index only where its cost is
+strictly smaller, which gives the lowest ``k`` on a tie. With ``K`` below 8
+a missing candidate enters the tree with a cost of 1,023 at an index above
+those in use, so it never wins.
+
+The choice is registered beside the decision sums and again beside the
+output word register, under their clock gates, so it always belongs to
+the block whose chosen index is in bits 2:0 of that register. An override
+is a difference between the two. The chosen index is taken from the output
+word and not from inside the argmin of T(k), to avoid a second copy of that
+argmin. The latency of the output beats and every output bit are those of
+release 1.0.
+
+The counter is one plain 24-bit incrementer, enabled by the override and by
+the unit's beat valid (its registered output valid and the advance). It is
+not pipelined, because the status word can load the count in any cycle and
+must never take a value with a carry still in flight.
+
 7. Clocks, resets and modes
 ===========================
 
@@ -415,6 +471,10 @@ chains 0 to 14 with at most 600 flops each, and chain 15 holds the APB
 domain's flops. ASAP7's scan flop has only an inverted output, so a chain
 inverts once for each of its flops. Clock-gate test
 enables are tied to ``scan_en``.
+
+The RTL of release 1.1 adds 54 flops to the core's domain (30 in the
+decision unit and 24 in the held status word) and 24 to the APB domain (the
+status copy). They are scan flops and join the nearest chain of their own domain.
 
 8. Targets
 ==========
@@ -713,3 +773,39 @@ stage is not shortened. ``apb_clk`` has its own small tree. The budget is
 The RTL and the outline of section 9.1 are frozen. A later RTL change needs
 a reason from a report, a review or a failing test, and is recorded in
 ``runs/``.
+
+10.1 Release 1.1
+----------------
+
+Release 1.0 stays frozen. Its RTL and flow scripts are unchanged, so that
+``make`` rebuilds its routed database exactly. Release 1.1 is a functional
+ECO on that database. Its RTL, model and testbench changes are a patch in
+``eco/`` that make applies to a copy of the sources, and it has its own
+sign-off configuration (``signoff/mvr_eco.toml``) with the same limits, a
+``[frozen]`` table and goals of its own. The figures of section 9 are those
+of the release 1.0 layout.
+
+The patched RTL is synthesized with the script of release 1.0, and this
+patch netlist gives the new logic. The fan-in cones of the registers whose
+logic changed are copied from it into the routed database, under the
+register names of the new synthesis, and gates left dead are removed. Each
+D(k) bit enters the new argmin through one buffer, so the decision-sum path
+of release 1.0 gains no load.
+
+Every cell of release 1.0 keeps its place. New cells take free sites near
+their cone by incremental legal placement, and a 1.0 cell is resized only
+where the larger cell fits at the same origin. Spare cells are placed in
+the same step, in clusters spread over the standard-cell area outside the
+candidate channel's rows (section 9.7). A cluster holds NAND2, NOR2,
+inverter, buffer, AOI, OAI and MUX2 cells and one scan flop, with inputs
+tied and outputs unloaded. A spare flop takes no clock until a fix connects
+it.
+
+The clock tree gains only the leaves of the new registers, taken from the
+nearest existing buffer, and keeps its trunk and every 1.0 sink. The
+router moves neighbouring nets and clock trunks even where their wires are
+fixed. The patch's nets are therefore routed in a separate session in which
+every other net is held as special wiring, and their wiring is copied into
+the patched layout. Timing repair sizes and buffers new cells first and moves
+no 1.0 cell. The equivalence check compares the ECO netlist with the
+synthesis of the patched RTL.
