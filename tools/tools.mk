@@ -33,6 +33,12 @@ MODEL_HOOK := tools/hooks/timing_model.tcl
 # $(1) build folder, $(2) model script
 run_model = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) FLOW_MODEL_HOOK=$(MODEL_HOOK) laypnr -exit $(2)
 
+# Timing repair of the ECO's cells, with the layout tool's own settings
+REPAIR_HOOK := tools/hooks/patch_repair.tcl
+
+# $(1) build folder, $(2) repair script
+run_repair = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) FLOW_REPAIR_HOOK=$(REPAIR_HOOK) laypnr -exit $(2)
+
 # The layout tool draws no picture, so OpenROAD reads the DEF for it.
 # $(1) build folder, $(2) picture script
 run_picture = FLOW_BUILD=$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(2)
@@ -47,6 +53,12 @@ run_open_timer = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) FLOW_MODE=$(3) openroad
 # apart from sign-off's, so OpenROAD extracts for them.
 # $(1) build folder, $(2) script
 run_open_layout = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit $(2)
+
+# The ECO's patch route holds every other net's wiring as special wiring in
+# OpenROAD's Python, since the layout tool's router moves neighbouring nets
+# even when their wires are fixed.
+# $(1) build folder, $(2) Python script
+run_open_python = FLOW_BUILD=$(1) FLOW_THREADS=$(THREADS) openroad -python -no_init -threads $(THREADS) -exit $(2)
 
 # ----------------------------------------------------------------------------
 # Equivalence
