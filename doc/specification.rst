@@ -426,11 +426,14 @@ only, so every figure that rests on SRAM timing is an estimate.
 ------------------
 
 From release 1.1 the decision unit forms the data-cost choice from its own
-stage-1 data-cost registers, the D(k) that also feed the decision sums. A
-tree of pairwise compares takes the higher index only where its cost is
-strictly smaller, which gives the lowest ``k`` on a tie. With ``K`` below 8
-a missing candidate enters the tree with a cost of 1,023 at an index above
-those in use, so it never wins.
+stage-1 data-cost registers, the D(k) that also feed the decision sums. It
+takes the decision's own form: candidate ``k`` is the choice when its cost
+is below that of every lower candidate and at most that of every higher
+one, which gives the lowest ``k`` on a tie. Every pair of the ``K``
+candidates is compared side by side, so the choice takes the depth of one
+compare. A tree of pairwise compares, the first form of the patch, missed
+setup at SS by 25 to 35 ps on placement estimates, since its three compares
+in series do not fit in the cycle after the 1.0 D(k) registers.
 
 The choice is registered beside the decision sums and again beside the
 output word register, under their clock gates, so it always belongs to

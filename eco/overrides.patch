@@ -3,8 +3,8 @@
 # ============================================================================
 
 diff -ruN a/model/mvr_model.py b/model/mvr_model.py
---- a/model/mvr_model.py	2026-12-25 13:03:06.298151692 +0000
-+++ b/model/mvr_model.py	2026-12-25 13:03:06.315210340 +0000
+--- a/model/mvr_model.py	2026-12-25 13:39:56.312315077 +0000
++++ b/model/mvr_model.py	2026-12-25 13:39:56.340503925 +0000
 @@ -25,6 +25,7 @@
  LANE_BOUND     = 2043
  DECISION_BOUND = 2043
@@ -126,8 +126,8 @@ diff -ruN a/model/mvr_model.py b/model/mvr_model.py
      failed = 0
      for name, check in checks:
 diff -ruN a/rtl/mvr.v b/rtl/mvr.v
---- a/rtl/mvr.v	2026-12-25 13:03:06.296976068 +0000
-+++ b/rtl/mvr.v	2026-12-25 13:03:09.072295689 +0000
+--- a/rtl/mvr.v	2026-12-25 13:39:56.309679042 +0000
++++ b/rtl/mvr.v	2026-12-25 13:39:56.341068404 +0000
 @@ -87,45 +87,50 @@
    wire [15:0] status_tiles;
    wire [7:0]  status_errors;
@@ -220,8 +220,8 @@ diff -ruN a/rtl/mvr.v b/rtl/mvr.v
  
    mvr_stream_out #(
 diff -ruN a/rtl/mvr_apb.v b/rtl/mvr_apb.v
---- a/rtl/mvr_apb.v	2026-12-25 13:03:06.297050788 +0000
-+++ b/rtl/mvr_apb.v	2026-12-25 13:03:06.315941080 +0000
+--- a/rtl/mvr_apb.v	2026-12-25 13:39:56.309760435 +0000
++++ b/rtl/mvr_apb.v	2026-12-25 13:39:56.341411969 +0000
 @@ -18,7 +18,8 @@
    input         pending,
    input  [15:0] status_tiles,
@@ -262,8 +262,8 @@ diff -ruN a/rtl/mvr_apb.v b/rtl/mvr_apb.v
      endcase
    end
 diff -ruN a/rtl/mvr_cdc.v b/rtl/mvr_cdc.v
---- a/rtl/mvr_cdc.v	2026-12-25 13:03:06.297201711 +0000
-+++ b/rtl/mvr_cdc.v	2026-12-25 13:03:06.316139462 +0000
+--- a/rtl/mvr_cdc.v	2026-12-25 13:39:56.310283706 +0000
++++ b/rtl/mvr_cdc.v	2026-12-25 13:39:56.341683458 +0000
 @@ -11,12 +11,14 @@
    output [15:0] status_tiles,
    output [7:0]  status_errors,
@@ -327,8 +327,8 @@ diff -ruN a/rtl/mvr_cdc.v b/rtl/mvr_cdc.v
  
  endmodule
 diff -ruN a/rtl/mvr_decide.v b/rtl/mvr_decide.v
---- a/rtl/mvr_decide.v	2026-12-25 13:03:06.297354638 +0000
-+++ b/rtl/mvr_decide.v	2026-12-25 13:03:06.316333055 +0000
+--- a/rtl/mvr_decide.v	2026-12-25 13:39:56.310756112 +0000
++++ b/rtl/mvr_decide.v	2026-12-25 13:40:01.245201299 +0000
 @@ -34,7 +34,10 @@
    // Output beats
    output                       beat_valid,
@@ -341,49 +341,36 @@ diff -ruN a/rtl/mvr_decide.v b/rtl/mvr_decide.v
  );
  
    localparam PAIRS = (CANDIDATES + 1) / 2;
-@@ -117,6 +120,55 @@
+@@ -117,6 +120,42 @@
    endgenerate
  
    // ==========================================================================
 +  // Data-cost choice, stage 2
 +  // ==========================================================================
 +
-+  // Argmin of D(k) over a tree of pairs, lowest k on a tie as in the
-+  // decision. Missing candidates stand at the top cost.
-+  reg [9:0] level_1_cost [0:3];
-+  reg [2:0] level_1_index [0:3];
-+  reg [9:0] level_2_cost [0:1];
-+  reg [2:0] level_2_index [0:1];
-+  reg [2:0] cost_choice;
++  // Argmin of D(k) in the decision's own form: candidate k is the choice
++  // when its cost is below every lower candidate's and at most every higher
++  // one's, which takes the lowest k of the smallest cost. All pairs are
++  // compared side by side, so the choice takes one compare's depth.
++  reg [CANDIDATES-1:0] cost_best;
++  reg [2:0]            cost_choice;
 +
 +  integer n;
++  integer m;
 +
 +  always @(*) begin
-+    for (n = 0; n < 4; n = n + 1) begin
-+      if (2 * n + 1 < CANDIDATES && cost[2 * n + 1] < cost[2 * n]) begin
-+        level_1_cost[n]  = cost[2 * n + 1];
-+        level_1_index[n] = 2 * n + 1;
-+      end else if (2 * n < CANDIDATES) begin
-+        level_1_cost[n]  = cost[2 * n];
-+        level_1_index[n] = 2 * n;
-+      end else begin
-+        level_1_cost[n]  = 10'd1023;
-+        level_1_index[n] = 2 * n;
++    for (n = 0; n < CANDIDATES; n = n + 1) begin
++      cost_best[n] = 1'b1;
++      for (m = 0; m < CANDIDATES; m = m + 1) begin
++        if (m < n && !(cost[n] < cost[m]))
++          cost_best[n] = 1'b0;
++        if (m > n && !(cost[n] <= cost[m]))
++          cost_best[n] = 1'b0;
 +      end
 +    end
-+    for (n = 0; n < 2; n = n + 1) begin
-+      if (level_1_cost[2 * n + 1] < level_1_cost[2 * n]) begin
-+        level_2_cost[n]  = level_1_cost[2 * n + 1];
-+        level_2_index[n] = level_1_index[2 * n + 1];
-+      end else begin
-+        level_2_cost[n]  = level_1_cost[2 * n];
-+        level_2_index[n] = level_1_index[2 * n];
-+      end
-+    end
-+    if (level_2_cost[1] < level_2_cost[0])
-+      cost_choice = level_2_index[1];
-+    else
-+      cost_choice = level_2_index[0];
++    cost_choice = 3'd0;
++    for (n = 0; n < CANDIDATES; n = n + 1)
++      cost_choice = cost_choice | ({3{cost_best[n]}} & n[2:0]);
 +  end
 +
 +  // Delayed to line up with the output word
@@ -397,7 +384,7 @@ diff -ruN a/rtl/mvr_decide.v b/rtl/mvr_decide.v
    // Argmin and output word, stage 3
    // ==========================================================================
  
-@@ -161,23 +213,23 @@
+@@ -161,23 +200,23 @@
                                 index};
  
    wire [63:0] out_word;
@@ -424,7 +411,7 @@ diff -ruN a/rtl/mvr_decide.v b/rtl/mvr_decide.v
          half <= decision_word[32 * h +: 32];
  
        assign out_word[32 * h +: 32] = half;
-@@ -194,9 +246,30 @@
+@@ -194,9 +233,30 @@
      end
    end
  
@@ -456,8 +443,8 @@ diff -ruN a/rtl/mvr_decide.v b/rtl/mvr_decide.v
 +
  endmodule
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 13:03:06.298307445 +0000
-+++ b/tb/README.rst	2026-12-25 13:03:06.316607179 +0000
+--- a/tb/README.rst	2026-12-25 13:39:56.312526965 +0000
++++ b/tb/README.rst	2026-12-25 13:39:56.342297149 +0000
 @@ -9,13 +9,18 @@
  1. Testbench
  ============
@@ -663,8 +650,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The Verilator runs raise its error limit, so a run with faults still prints
  its verdict, and the twelve runs together take about 10 s.
 diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
---- a/tb/mvr_tb.sv	2026-12-25 13:03:06.298431617 +0000
-+++ b/tb/mvr_tb.sv	2026-12-25 13:03:06.317031605 +0000
+--- a/tb/mvr_tb.sv	2026-12-25 13:39:56.312810276 +0000
++++ b/tb/mvr_tb.sv	2026-12-25 13:39:56.342776358 +0000
 @@ -20,16 +20,19 @@
    localparam int          DECISION_PASS = 3072;
    localparam int          SUM_BOUND     = 2043;
@@ -873,8 +860,8 @@ diff -ruN a/tb/mvr_tb.sv b/tb/mvr_tb.sv
               seed, tiles_done, out_mismatch);
      completed = 1'b1;
 diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
---- a/tests/gen_cases.py	2026-12-25 13:03:06.301580181 +0000
-+++ b/tests/gen_cases.py	2026-12-25 13:03:06.317477280 +0000
+--- a/tests/gen_cases.py	2026-12-25 13:39:56.321562314 +0000
++++ b/tests/gen_cases.py	2026-12-25 13:39:56.343311211 +0000
 @@ -54,6 +54,14 @@
  ROW_HOLD        = 1000
  LAST_RELEASES   = (228, 232, 236, 240, 244, 248)
