@@ -116,6 +116,7 @@ ci-flow: check-place check-floorplan
 # ----------------------------------------------------------------------------
 
 include flow/backend.mk
+include flow/patch.mk
 include checks/checks.mk
 
 # Port table of the integration notes, from the hand-off views
@@ -136,13 +137,39 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_BUILD := build/signoff/$(DESIGN)
 
 # The clock check and the path report read the parasitics of the sign-off
-# run, so that they measure on its extraction.
-signoff: handoff picture-final
+# run, so that they measure on its extraction. Release 1.0 is signed off as
+# released, then release 1.1, the ECO on it, with the same checks on its
+# layout.
+ECO_SIGNOFF_BUILD := build/signoff/mvr-eco
+
+ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
+              CHECK_FLOORPLAN=$(BUILD)/floorplan.def \
+              CHECK_SIGNOFF_BUILD=$(ECO_SIGNOFF_BUILD) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_BUILD) \
+              CHECK_CLOCK_SPEF_SS=$(ECO_SIGNOFF_BUILD)/parasitics/SS.spef \
+              CHECK_CLOCK_SPEF_FF=$(ECO_SIGNOFF_BUILD)/parasitics/FF.spef \
+              XCHECK_RTL="$(ECO_RTL) $(sort $(wildcard rtl/model/*.v))"
+
+.PHONY: signoff-1.0 signoff-1.1 checks-eco report-paths-eco
+
+signoff: signoff-1.0 signoff-1.1
+
+signoff-1.0: handoff picture-final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory checks \
 	    CHECK_CLOCK_SPEF_SS=$(SIGNOFF_BUILD)/parasitics/SS.spef \
 	    CHECK_CLOCK_SPEF_FF=$(SIGNOFF_BUILD)/parasitics/FF.spef
 	$(MAKE) --no-print-directory report-paths
+
+signoff-1.1: eco-layout | signoff-1.0
+	signoff run signoff/mvr_eco.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory checks-eco
+	$(MAKE) --no-print-directory report-paths-eco
+
+checks-eco:
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+report-paths-eco:
+	$(MAKE) --no-print-directory report-paths $(ECO_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

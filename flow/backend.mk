@@ -77,17 +77,22 @@ $(FINAL)/mvr.odb $(FINAL)/mvr.def $(FINAL)/mvr.v &: $(BUILD)/finish.stamp
 	$(call run_layout,$(BUILD),flow/finish.tcl) 2>&1 | tee $(BUILD)/finish.log
 
 # The memories have no layout in the kit and stay empty cells.
+# $(1) build folder, whose final/mvr.def is merged into final/mvr.gds
+define merge_gds
+$(PYTHON_EXE) flow/merge_gds.py \
+    --def $(1)/final/mvr.def --top mvr \
+    --tech $(PLATFORM)/KLayout/asap7.lyt \
+    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,--lef $(PLATFORM)/lef/$(macro).lef) \
+    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+    --allow-empty 'fakeram.*' \
+    --out $(1)/final/mvr.gds 2>&1 | tee $(1)/gds.log
+endef
+
 gds: $(FINAL)/mvr.gds
 $(FINAL)/mvr.gds: $(BUILD)/gds.stamp
-	$(PYTHON_EXE) flow/merge_gds.py \
-	    --def $(FINAL)/mvr.def --top mvr \
-	    --tech $(PLATFORM)/KLayout/asap7.lyt \
-	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	    $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,--lef $(PLATFORM)/lef/$(macro).lef) \
-	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	    --allow-empty 'fakeram.*' \
-	    --out $@ 2>&1 | tee $(BUILD)/gds.log
+	$(call merge_gds,$(BUILD))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -96,23 +101,29 @@ $(FINAL)/mvr.gds: $(BUILD)/gds.stamp
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,mvr.lef mvr.v mvr.sdc mvr_pins.txt mvr.gds \
                    mvr_ss.lib mvr_ss.spef mvr_ff.lib mvr_ff.spef)
 
+# $(1) build folder, whose final database gives the views in handoff/
+define write_handoff
+$(call run_layout,$(1),flow/handoff_abstract.tcl) 2>&1 | tee $(1)/handoff_abstract.log
+$(call run_open_layout,$(1),flow/handoff_parasitics.tcl) 2>&1 | tee $(1)/handoff_parasitics.log
+HANDOFF_CORNER=ss $(call run_model,$(1),flow/handoff_views.tcl) 2>&1 | tee $(1)/handoff_ss.log
+HANDOFF_CORNER=ff $(call run_model,$(1),flow/handoff_views.tcl) 2>&1 | tee $(1)/handoff_ff.log
+cp $(1)/final/mvr.gds $(1)/handoff/mvr.gds
+endef
+
 handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_VIEWS) &: $(BUILD)/handoff.stamp
-	$(call run_layout,$(BUILD),flow/handoff_abstract.tcl) 2>&1 | tee $(BUILD)/handoff_abstract.log
-	$(call run_open_layout,$(BUILD),flow/handoff_parasitics.tcl) 2>&1 | tee $(BUILD)/handoff_parasitics.log
-	HANDOFF_CORNER=ss $(call run_model,$(BUILD),flow/handoff_views.tcl) 2>&1 | tee $(BUILD)/handoff_ss.log
-	HANDOFF_CORNER=ff $(call run_model,$(BUILD),flow/handoff_views.tcl) 2>&1 | tee $(BUILD)/handoff_ff.log
-	cp $(FINAL)/mvr.gds $(HANDOFF)/mvr.gds
+	$(call write_handoff,$(BUILD))
 
 # ----------------------------------------------------------------------------
 # Committed copies of the hand-off views
 # ----------------------------------------------------------------------------
 
-# The integration owner's views are kept in handoff/, and sign-off holds them
-# equal to the ones just built. GDS, netlist and parasitics stay in the build.
+# The integration owner finds the current release's views in handoff/ and
+# those of release 1.0 in handoff/release_1.0/; sign-off holds each equal to
+# the views just built. GDS, netlist and parasitics stay in the build.
 HANDOFF_COMMITTED := mvr.lef mvr.sdc mvr_pins.txt mvr_ss.lib mvr_ff.lib
 
 .PHONY: handoff-commit
 handoff-commit: $(HANDOFF_VIEWS)
-	mkdir -p handoff
-	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) handoff/
+	mkdir -p handoff/release_1.0
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) handoff/release_1.0/

@@ -100,21 +100,21 @@ reason = "APB reset pin, asserted and released through two flops of apb_clk"
 # ---------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "handoff/mvr.lef"
+committed = "handoff/release_1.0/mvr.lef"
 built     = "build/mvr/handoff/mvr.lef"
 
 [[rebuilt]]
-committed = "handoff/mvr.sdc"
+committed = "handoff/release_1.0/mvr.sdc"
 built     = "build/mvr/handoff/mvr.sdc"
 
 [[rebuilt]]
-committed = "handoff/mvr_pins.txt"
+committed = "handoff/release_1.0/mvr_pins.txt"
 built     = "build/mvr/handoff/mvr_pins.txt"
 
 [[rebuilt]]
-committed = "handoff/mvr_ss.lib"
+committed = "handoff/release_1.0/mvr_ss.lib"
 built     = "build/mvr/handoff/mvr_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/mvr_ff.lib"
+committed = "handoff/release_1.0/mvr_ff.lib"
 built     = "build/mvr/handoff/mvr_ff.lib"

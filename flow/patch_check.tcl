@@ -1,0 +1,33 @@
+# ============================================================================
+# patch_check.tcl  Rule and wiring check of the spliced layout
+# ============================================================================
+
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/patch_settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_lefs
+read_def $build_dir/patch_candidate.def
+
+set report $build_dir/patch_check_drc.rpt
+drt::check_drc -output_file $report
+set faults [check_wiring]
+
+set violations 0
+set nets [dict create]
+set stream [open $report]
+foreach line [split [read $stream] \n] {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+    }
+}
+close $stream
+
+set file [open $build_dir/patch_check_nets.txt w]
+puts $file [join [lsort [dict keys $nets]] \n]
+close $file
+puts "patch_check: $violations violations on [dict size $nets] nets, $faults wiring faults"
