@@ -39,7 +39,7 @@ ECO_STAMP_route   := $(ECO_BUILD)/patch_repair.def flow/patch_hold.py flow/patch
                      flow/patch_check.tcl flow/patch_compare.py flow/patch.mk $(ECO_SETTINGS)
 ECO_STAMP_finish  := $(ECO_BUILD)/patch_spliced.def flow/patch_finish.tcl $(ECO_SETTINGS)
 ECO_STAMP_gds     := $(ECO_FINAL)/mvr.def flow/merge_gds.py
-ECO_STAMP_handoff := $(ECO_FINAL)/mvr.odb $(ECO_FINAL)/mvr.def $(ECO_FINAL)/mvr.gds \
+ECO_STAMP_handoff := $(ECO_FINAL)/mvr.odb $(ECO_FINAL)/mvr.def $(ECO_FINAL)/mvr.gds $(ECO_FINAL)/mvr_spares.txt \
                      flow/handoff_abstract.tcl flow/handoff_parasitics.tcl flow/handoff_views.tcl \
                      $(MODEL_HOOK) $(LAYOUT_INPUTS)
 
@@ -139,18 +139,19 @@ $(ECO_BUILD)/patch_spliced.def: $(ECO_BUILD)/route.stamp
 # ----------------------------------------------------------------------------
 
 eco-finish: $(ECO_FINAL)/mvr.odb
-$(ECO_FINAL)/mvr.odb $(ECO_FINAL)/mvr.def $(ECO_FINAL)/mvr.v &: $(ECO_BUILD)/finish.stamp
+$(ECO_FINAL)/mvr.odb $(ECO_FINAL)/mvr.def $(ECO_FINAL)/mvr.v $(ECO_FINAL)/mvr_spares.txt &: $(ECO_BUILD)/finish.stamp
 	FLOW_BASE=$(BUILD) $(call run_layout,$(ECO_BUILD),flow/patch_finish.tcl) 2>&1 | tee $(ECO_BUILD)/finish.log
 
 eco-gds: $(ECO_FINAL)/mvr.gds
 $(ECO_FINAL)/mvr.gds: $(ECO_BUILD)/gds.stamp
 	$(call merge_gds,$(ECO_BUILD))
 
-ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF)/,$(notdir $(HANDOFF_VIEWS)))
+ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF)/,$(notdir $(HANDOFF_VIEWS)) mvr_spares.txt)
 
 eco-handoff: $(ECO_HANDOFF_VIEWS)
 $(ECO_HANDOFF_VIEWS) &: $(ECO_BUILD)/handoff.stamp
 	$(call write_handoff,$(ECO_BUILD))
+	cp $(ECO_FINAL)/mvr_spares.txt $(ECO_HANDOFF)/mvr_spares.txt
 
 eco-layout: $(ECO_HANDOFF_VIEWS) $(ECO_BUILD)/final.png
 
@@ -161,4 +162,4 @@ $(ECO_BUILD)/final.png: $(ECO_FINAL)/mvr.def flow/picture.tcl
 .PHONY: eco-handoff-commit
 eco-handoff-commit: $(ECO_HANDOFF_VIEWS)
 	mkdir -p handoff
-	cp $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_COMMITTED)) handoff/
+	cp $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_COMMITTED) mvr_spares.txt) handoff/

@@ -469,7 +469,18 @@ foreach domain {clk apb_clk} {
 
         set scan_input [$best findITerm SI]
         set net [$scan_input getNet]
-        set enable [[$best findITerm SE] getNet]
+
+        # The group's scan enables hang on a buffer of their own, so that
+        # the 1.0 scan_en branch gains one load and keeps its slew.
+        set name patch_scan_en_buffer_$chain
+        set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer_master] $name]
+        lappend patch_cells $buffer
+        set enable [odb::dbNet_create $block ${name}_out]
+        connect_held [$buffer findITerm A] [[$best findITerm SE] getNet]
+        [$buffer findITerm Y] connect $enable
+        $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $buffer setPlacementStatus PLACED
+
         disconnect_held $scan_input
         foreach inst $group {
             connect_held [$inst findITerm SI] $net

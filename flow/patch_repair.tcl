@@ -81,7 +81,29 @@ foreach scene $corners {
     dict set before $scene [list [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 
-repair_design
+# The router's timer gives a net held by case analysis no transition at its
+# driver (flow/eco.tcl), so slew is repaired with the held inputs freed, as
+# in the 1.0 ECO stage.
+proc free_held_inputs {} {
+    set held {}
+    foreach port [all_inputs] {
+        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+        if {$value in {0 1}} {
+            lappend held $port $value
+            unset_case_analysis $port
+        }
+    }
+    return $held
+}
+
+set held {}
+foreach {port value} [free_held_inputs] {
+    lappend held $port $value
+}
+repair_design -case_ports -slew_margin $eco_slew_margin
+foreach {port value} $held {
+    set_case_analysis $value $port
+}
 repair_timing -setup -setup_margin $patch_setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 
