@@ -164,6 +164,7 @@ signoff-1.1: eco-layout | signoff-1.0
 	signoff run signoff/mvr_eco.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory checks-eco
 	$(MAKE) --no-print-directory report-paths-eco
+	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_eco
 
 checks-eco:
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)

@@ -107,3 +107,19 @@ $(addprefix report-paths-,$(CHECK_PATHS_RUNS)): report-paths-%: $(CHECK_PATHS_LA
 	    grep '^path_classes:' $(CHECK_BUILD)/paths/$$run.log; \
 	    if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' $(CHECK_BUILD)/paths/$$run.log; \
 	        echo "report-paths: see $(CHECK_BUILD)/paths/$$run.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Timing models of release 1.1 against those of release 1.0
+# ----------------------------------------------------------------------------
+
+LIBERTY_OLD_VIEWS ?= handoff/release_1.0
+LIBERTY_NEW_VIEWS ?= build/mvr_eco/handoff
+
+.PHONY: report-liberty-arcs
+report-liberty-arcs:
+	@mkdir -p $(CHECK_BUILD)/liberty_arcs
+	@for corner in ss ff; do \
+	    python3 checks/liberty_arcs.py $(LIBERTY_OLD_VIEWS)/mvr_$$corner.lib $(LIBERTY_NEW_VIEWS)/mvr_$$corner.lib \
+	        > $(CHECK_BUILD)/liberty_arcs/$$corner.rpt || { cat $(CHECK_BUILD)/liberty_arcs/$$corner.rpt; exit 1; }; \
+	    echo "$$corner: $$(tail -1 $(CHECK_BUILD)/liberty_arcs/$$corner.rpt)"; \
+	done

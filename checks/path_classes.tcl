@@ -207,6 +207,49 @@ foreach side $sides {
             $launch $capture [get_full_name $start] [get_full_name $end]]
     }
 
+    # Named endpoints of the decision unit and the status word, which the
+    # release 1.1 ECO adds to or loads: the decision sums (from the D(k)
+    # registers), the output word (the argmin of T(k)), the data-cost choice,
+    # the override count and the held status word. A group without
+    # endpoints in this layout reads none.
+    set named {
+        decision_sum     {^u_decide\.g_candidate\[[0-9]+\]\.sum_value}
+        output_word      {^u_decide\.g_word\[[0-9]+\]\.half}
+        data_cost_choice {^u_decide\.cost_choice_[34]}
+        override_count   {^u_decide\.override_count}
+        status_word      {^u_cdc\.status_(held|copy)}
+    }
+    array unset named_worst
+    array unset named_count
+    array unset named_path
+    foreach {group pattern} $named {
+        set named_count($group) 0
+    }
+    foreach path_end $path_ends {
+        set end [$path_end pin]
+        if {[$end is_top_level_port]} continue
+        set name [instance_name $end]
+        foreach {group pattern} $named {
+            if {![regexp $pattern $name]} continue
+            if {$named_count($group) == 0} {
+                set named_worst($group) [get_property $path_end slack]
+                set named_path($group) "[get_full_name [get_property $path_end startpoint]] -> [get_full_name $end]"
+            }
+            incr named_count($group)
+        }
+    }
+    puts $report ""
+    puts $report "Named endpoints (worst $side slack in ps, endpoints, worst path)"
+    foreach {group pattern} $named {
+        if {$named_count($group) == 0} {
+            puts $report [format "%-18s %9s %6d" $group none 0]
+            lappend summary [list $mode $corner $side named:$group 0 0 none - -]
+        } else {
+            puts $report [format "%-18s %9.2f %6d  %s" $group $named_worst($group) $named_count($group) $named_path($group)]
+            lappend summary [list $mode $corner $side named:$group 0 $named_count($group) [format %.2f $named_worst($group)] - -]
+        }
+    }
+
     # Every class over every endpoint, with the numbers of its worst path
     set mode_worst [get_property [lindex $path_ends 0] slack]
     puts $report ""
