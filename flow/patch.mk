@@ -19,6 +19,10 @@ PATCH_ROUTE_ROUNDS ?= 6
 # join a leaf net, which then counts among the patch's nets
 PATCH_CLOCK_NETS := clk apb_clk clk_trunk_.* clknet_.* .*u_ram_clk.*
 
+# A 1.0 net with more pins than this keeps its wiring whole in the patch
+# route, as the clock nets do (flow/patch_hold.py)
+PATCH_KEEP_PINS := 16
+
 PATCH_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,$(PLATFORM)/lef/$(macro).lef)
@@ -83,7 +87,8 @@ $(ECO_BUILD)/patch_cones.tcl $(ECO_BUILD)/patch.rpt &: $(ECO_BUILD)/netlist.stam
 
 eco-edit: $(ECO_BUILD)/patch_edit.odb
 $(ECO_BUILD)/patch_edit.odb $(ECO_BUILD)/patch_edit.def &: $(ECO_BUILD)/edit.stamp
-	PATCH_DEF=$(FINAL)/mvr.def PATCH_CLOCK='$(PATCH_CLOCK_NETS)' PATCH_OUT=$(ECO_BUILD)/patch_keepout.txt \
+	PATCH_DEF=$(FINAL)/mvr.def PATCH_CLOCK='$(PATCH_CLOCK_NETS)' PATCH_KEEP_PINS=$(PATCH_KEEP_PINS) \
+	    PATCH_OUT=$(ECO_BUILD)/patch_keepout.txt \
 	    PLATFORM=$(PLATFORM) $(call run_open_python,$(ECO_BUILD),flow/patch_keepout.py) 2>&1 | tee $(ECO_BUILD)/patch_keepout.log
 	FLOW_BASE=$(BUILD) $(call run_layout,$(ECO_BUILD),flow/patch_edit.tcl) 2>&1 | tee $(ECO_BUILD)/patch_edit.log
 
@@ -106,7 +111,7 @@ $(ECO_BUILD)/patch_spliced.def: $(ECO_BUILD)/route.stamp
 	    PATCH_DEF=$(ECO_BUILD)/patch_repair.def PATCH_NETS=$(ECO_BUILD)/patch_nets.txt \
 	    PATCH_CELLS=$(ECO_BUILD)/patch_cells.txt PATCH_EXTRA=$(ECO_BUILD)/patch_extra.txt \
 	    PATCH_OUT=$(ECO_BUILD)/patch_held.def PATCH_RELEASED=$(ECO_BUILD)/patch_released.txt \
-	    PATCH_CLOCK='$(PATCH_CLOCK_NETS)' \
+	    PATCH_CLOCK='$(PATCH_CLOCK_NETS)' PATCH_KEEP_PINS=$(PATCH_KEEP_PINS) PATCH_KEPT=$(ECO_BUILD)/patch_kept.txt \
 	    PLATFORM=$(PLATFORM) $(call run_open_python,$(ECO_BUILD),flow/patch_hold.py) \
 	        > $(ECO_BUILD)/patch_round_$$round.log 2>&1 || exit 1; \
 	    FLOW_BASE=$(BUILD) $(call run_layout,$(ECO_BUILD),flow/patch_route.tcl) >> $(ECO_BUILD)/patch_round_$$round.log 2>&1 || exit 1; \
@@ -115,11 +120,12 @@ $(ECO_BUILD)/patch_spliced.def: $(ECO_BUILD)/route.stamp
 	        --drc $(ECO_BUILD)/patch_route_drc.rpt --out $(ECO_BUILD)/patch_candidate.def \
 	        --report $(ECO_BUILD)/patch_splice.rpt >> $(ECO_BUILD)/patch_round_$$round.log 2>&1 || exit 1; \
 	    python3 flow/patch_fixed.py --def $(ECO_BUILD)/patch_candidate.def \
-	        $(foreach pattern,$(PATCH_CLOCK_NETS),--clock '$(pattern)') \
+	        $(foreach pattern,$(PATCH_CLOCK_NETS),--clock '$(pattern)') --nets $(ECO_BUILD)/patch_kept.txt \
 	        --out $(ECO_BUILD)/patch_clean_in.def >> $(ECO_BUILD)/patch_round_$$round.log 2>&1 || exit 1; \
 	    FLOW_BASE=$(BUILD) $(call run_layout,$(ECO_BUILD),flow/patch_clean.tcl) >> $(ECO_BUILD)/patch_round_$$round.log 2>&1 || exit 1; \
 	    python3 flow/patch_splice.py --base $(ECO_BUILD)/patch_candidate.def --routed $(ECO_BUILD)/patch_clean_out.def \
-	        $(foreach pattern,$(PATCH_CLOCK_NETS),--all-except '$(pattern)') --supply-last \
+	        $(foreach pattern,$(PATCH_CLOCK_NETS),--all-except '$(pattern)') \
+	        --except-nets $(ECO_BUILD)/patch_kept.txt --supply-last \
 	        --out $(ECO_BUILD)/patch_candidate.def --report $(ECO_BUILD)/patch_clean_splice.rpt \
 	        >> $(ECO_BUILD)/patch_round_$$round.log 2>&1 || exit 1; \
 	    FLOW_BASE=$(BUILD) $(call run_layout,$(ECO_BUILD),flow/patch_check.tcl) >> $(ECO_BUILD)/patch_round_$$round.log 2>&1 || exit 1; \

@@ -605,8 +605,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # A new cell's M2 obstruction (the flops have them) must not lie under a
-# 1.0 clock wire, which the patch route keeps, nor may a spare cell. A cell
-# that does is moved and legalized alone.
+# 1.0 wire that the patch route keeps (the clock tree's, and those of nets
+# with many pins), nor may a spare cell. A cell that does is moved and
+# legalized alone.
 set bin 1000
 set keep_out [dict create]
 set file [open $build_dir/patch_keepout.txt]

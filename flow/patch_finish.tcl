@@ -85,6 +85,66 @@ close $file
 puts "patch_finish: $restored 1.0 fillers kept, [llength $dropped] under new cells"
 
 # ----------------------------------------------------------------------------
+# Timing on extracted wires, and threshold swaps of the patch's cells
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/patch.spef
+foreach scene $corners {
+    read_spef -corner $scene $build_dir/patch.spef
+}
+
+# The patch's cells may change threshold flavour where setup misses the
+# margin on the extracted wires: the flavours share their footprint and
+# pins, so no cell moves and no wire changes. Every other cell is held.
+set patch_names [dict create]
+set file [open $build_dir/patch_cells.txt]
+foreach name [split [string trim [read $file]] \n] {
+    dict set patch_names $name 1
+}
+close $file
+foreach inst [$block getInsts] {
+    if {![dict exists $patch_names [$inst getName]] || [string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+set before [worst_slack -max -corner ss]
+set swapped 0
+if {$before < $patch_final_setup_margin} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -sequence vt_swap -setup_margin $patch_final_setup_margin
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            error "patch_finish: the threshold swap added $name"
+        }
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            if {![dict exists $patch_names $name]} {
+                error "patch_finish: the threshold swap changed the 1.0 cell $name"
+            }
+            incr swapped
+        }
+    }
+}
+puts "patch_finish: setup at SS [format %.1f $before] ps before threshold swaps, $swapped patch cells swapped"
+
+set out [open $build_dir/patch_timing.rpt w]
+puts $out [format "%-4s setup_wns_ps %8.1f  before %d threshold swaps" ss_swaps $before $swapped]
+foreach scene $corners {
+    puts $out [format "%-4s setup_wns_ps %8.1f  hold_wns_ps %8.1f" $scene \
+        [worst_slack -max -corner $scene] [worst_slack -min -corner $scene]]
+}
+close $out
+report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 >> $build_dir/patch_timing.rpt
+report_checks -path_delay min -corner ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 >> $build_dir/patch_timing.rpt
+report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 >> $build_dir/patch_timing.rpt
+report_check_types -max_slew -max_capacitance -max_count 20 -digits 1 >> $build_dir/patch_timing.rpt
+puts "patch_finish: [exec sed -n 2,3p $build_dir/patch_timing.rpt]"
+
+# ----------------------------------------------------------------------------
 # Final files
 # ----------------------------------------------------------------------------
 
@@ -113,24 +173,3 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
 }
 close $file
 
-# ----------------------------------------------------------------------------
-# Timing on extracted wires
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/patch.spef
-foreach scene $corners {
-    read_spef -corner $scene $build_dir/patch.spef
-}
-
-set out [open $build_dir/patch_timing.rpt w]
-foreach scene $corners {
-    puts $out [format "%-4s setup_wns_ps %8.1f  hold_wns_ps %8.1f" $scene \
-        [worst_slack -max -corner $scene] [worst_slack -min -corner $scene]]
-}
-close $out
-report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 >> $build_dir/patch_timing.rpt
-report_checks -path_delay min -corner ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 >> $build_dir/patch_timing.rpt
-report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 >> $build_dir/patch_timing.rpt
-report_check_types -max_slew -max_capacitance -max_count 20 -digits 1 >> $build_dir/patch_timing.rpt
-puts "patch_finish: [exec head -2 $build_dir/patch_timing.rpt]"

@@ -1,13 +1,15 @@
 # ============================================================================
 # patch_keepout.py  Keep-outs over the 1.0 clock tree's lower wiring
 # ============================================================================
-"""Writes the boxes of the 1.0 clock nets' wires and vias on M2, each
-widened by a spacing, one box a line in database units. The ECO's edit
-places no new cell over them: a flop's M2 obstruction there would short the
-clock wire, which the patch route keeps as it is.
+"""Writes the boxes of the wires and vias on M2 of the 1.0 clock nets and
+of the 1.0 nets with more than PATCH_KEEP_PINS pins, each widened by a
+spacing, one box a line in database units. The ECO's edit places no new
+flop or spare cell over them: a flop's M2 obstruction there would short a
+wire that the patch route keeps as it is.
 
 Run in OpenROAD: openroad -python -exit flow/patch_keepout.py
 Environment: PATCH_DEF (the 1.0 final DEF), PATCH_CLOCK (name patterns),
+PATCH_KEEP_PINS,
 PATCH_OUT, PLATFORM.
 """
 
@@ -33,13 +35,17 @@ design.readDef(os.environ['PATCH_DEF'])
 block = design.getBlock()
 
 patterns = os.environ['PATCH_CLOCK'].split()
+keep_pins = int(os.environ['PATCH_KEEP_PINS'])
 if not patterns:
     raise SystemExit('patch_keepout: PATCH_CLOCK names no clock nets')
 
 boxes = []
 nets = 0
 for net in block.getNets():
-    if net.isSpecial() or not any(re.fullmatch(pattern, net.getName()) for pattern in patterns):
+    if net.isSpecial():
+        continue
+    big = len(net.getITerms()) + len(net.getBTerms()) > keep_pins
+    if not big and not any(re.fullmatch(pattern, net.getName()) for pattern in patterns):
         continue
     wire = net.getWire()
     if wire is None:
@@ -65,4 +71,4 @@ for net in block.getNets():
 with open(os.environ['PATCH_OUT'], 'w') as file:
     for box in boxes:
         file.write('%d %d %d %d\n' % box)
-print(f'patch_keepout: {len(boxes)} boxes on {nets} clock nets')
+print(f'patch_keepout: {len(boxes)} boxes on {nets} clock nets and nets of more than {keep_pins} pins')

@@ -48,7 +48,7 @@ set spare_macro_margin  0.0
 # The held 1.0 wiring takes its tracks as blockages in the scratch route, so
 # global routing keeps a smaller reserve for the detailed router than the
 # 1.0 route's 0.20.
-set patch_route_adjustment 0.10
+set patch_route_adjustment 0.05
 
 # ----------------------------------------------------------------------------
 # Patch repair
@@ -59,3 +59,8 @@ set patch_route_adjustment 0.10
 # on the routed and extracted layout, since its capture leaf is 38 ps
 # earlier than its launch.
 set patch_setup_margin 40
+
+# Setup slack at SS on the router's extraction, which reads about 10 ps
+# worse than sign-off, below which the patch's cells change threshold
+# flavour on the routed layout
+set patch_final_setup_margin 20

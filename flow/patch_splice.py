@@ -11,7 +11,8 @@ Usage: patch_splice.py --base PATCHED.def --routed SCRATCH.def --nets LIST ...
                        --out OUT.def --report REPORT.txt
 
 The second form takes every net of the base but those whose names match a
-pattern, which the scratch layout held as special wiring.
+pattern or are listed in the file of --except-nets, which the scratch
+layout held.
 """
 
 import argparse
@@ -69,6 +70,7 @@ def main():
     parser.add_argument('--routed', required=True)
     parser.add_argument('--nets', action='append', default=[])
     parser.add_argument('--all-except', action='append', default=[])
+    parser.add_argument('--except-nets')
     parser.add_argument('--drc')
     parser.add_argument('--supply-last', action='store_true')
     parser.add_argument('--out', required=True)
@@ -82,8 +84,9 @@ def main():
     base, base_entries, base_start, base_end = net_entries(args.base)
     routed, routed_entries, _, _ = net_entries(args.routed)
     if args.all_except:
-        names |= {name for name in base_entries
-                  if not any(re.fullmatch(pattern, name) for pattern in args.all_except)}
+        excepted = set(open(args.except_nets).read().split()) if args.except_nets else set()
+        names |= {name for name in base_entries if name not in excepted and
+                  not any(re.fullmatch(pattern, name) for pattern in args.all_except)}
     if not names:
         raise SystemExit('patch_splice: no nets to splice')
 
