@@ -119,8 +119,9 @@ include flow/backend.mk
 include flow/patch.mk
 include checks/checks.mk
 
-# Port table of the integration notes, from the hand-off views
-PORT_VIEWS ?= $(BUILD)/handoff
+# Port table of the integration notes, from the committed hand-off views of
+# the current release
+PORT_VIEWS ?= handoff
 
 .PHONY: port-table
 port-table: $(addprefix $(PORT_VIEWS)/,mvr_pins.txt mvr.lef mvr_ss.lib mvr.sdc)

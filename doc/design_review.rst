@@ -217,10 +217,13 @@ findings in the same form. ECO sign-off names the checks and goals of
        rows.
      - medium
      - The patch's nets are routed with every other net held as special
-       wiring and copied into the patched layout, and spares stay out of
-       the channel (specification 10.1).
-     - ECO sign-off goal ``nets_rerouted`` equal to the patch's nets, and
-       ``make check-clock`` on the ECO layout
+       wiring and copied into the patched layout; the rule repair that
+       follows holds the clock tree's wiring FIXED; spares stay out of the
+       channel (specification 10.1).
+     - ECO sign-off goal ``nets_rerouted`` within its bound, the route
+       stage's list of changed nets by class with no 1.0 clock net among
+       them (``build/mvr_eco/patch_wiring.rpt``), and ``make check-clock``
+       on the ECO layout
    * - E4
      - Taking the chosen index from inside the decision stage copies the
        whole argmin of T(k) into the patch, and the new argmin loads the

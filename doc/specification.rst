@@ -469,9 +469,9 @@ each reset's minimum length are given in ``doc/interface.rst``, section 5.
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift`` (both
 1, both clocks at 5.0 ns). Scan uses 16 chains, each within one clock
-domain, with chain 15 for ``apb_clk``. The core's 8,785 flops at K = 8 fill
-chains 0 to 14 with at most 600 flops each, and chain 15 holds the APB
-domain's flops. ASAP7's scan flop has only an inverted output, so a chain
+domain, with chain 15 for ``apb_clk``. Of the 8,785 flops at K = 8, the
+8,654 of the core's domain fill chains 0 to 14 with at most 600 flops each,
+and chain 15 holds the 131 of the APB domain. ASAP7's scan flop has only an inverted output, so a chain
 inverts once for each of its flops. Clock-gate test
 enables are tied to ``scan_en``.
 
@@ -799,16 +799,24 @@ Every cell of release 1.0 keeps its place. New cells take free sites near
 their cone by incremental legal placement, and a 1.0 cell is resized only
 where the larger cell fits at the same origin. Spare cells are placed in
 the same step, in clusters spread over the standard-cell area outside the
-candidate channel's rows (section 9.7). A cluster holds NAND2, NOR2,
-inverter, buffer, AOI, OAI and MUX2 cells and one scan flop, with inputs
-tied and outputs unloaded. A spare flop takes no clock until a fix connects
-it.
+candidate channel's rows (sections 9.4 and 9.7). A cluster holds two NAND2, a NOR2,
+two inverters, a buffer, an AOI21, an OAI21, an AO22 and one scan flop, with
+inputs tied low by the cluster's own tie cell and outputs unloaded. The kit
+has no two-input multiplexer, so the AO22 with the cluster's inverters
+stands in for one. A spare flop takes no clock until a fix connects it.
+New flops and spare cells keep clear of the 1.0 clock tree's M2 wiring.
 
 The clock tree gains only the leaves of the new registers, taken from the
 nearest existing buffer, and keeps its trunk and every 1.0 sink. The
 router moves neighbouring nets and clock trunks even where their wires are
 fixed. The patch's nets are therefore routed in a separate session in which
 every other net is held as special wiring, and their wiring is copied into
-the patched layout. Timing repair sizes and buffers new cells first and moves
-no 1.0 cell. The equivalence check compares the ECO netlist with the
+the patched layout, with the 1.0 nets whose M1 and M2 wiring crosses a new
+cell's pins routed again beside them. The router does not judge every
+end-of-line and corner rule against special wiring, so a second session
+mends the rule violations of the spliced layout with every net ordinary
+again and the clock tree's wiring FIXED, which it keeps. No wire of the
+clock tree changes but on the leaf nets that the new flops join, and the
+nets that the ECO reroutes are listed by class. Timing repair sizes and
+buffers new cells only and moves no 1.0 cell. The equivalence check compares the ECO netlist with the
 synthesis of the patched RTL.
