@@ -123,3 +123,11 @@ report-liberty-arcs:
 	        > $(CHECK_BUILD)/liberty_arcs/$$corner.rpt || { cat $(CHECK_BUILD)/liberty_arcs/$$corner.rpt; exit 1; }; \
 	    echo "$$corner: $$(tail -1 $(CHECK_BUILD)/liberty_arcs/$$corner.rpt)"; \
 	done
+
+# Free area near the decision unit and the APB unit, in 1.0 and 1.1
+.PHONY: report-free-area
+report-free-area:
+	@mkdir -p $(CHECK_BUILD)
+	@python3 checks/free_area.py --base build/mvr/final/mvr.def --eco build/mvr_eco/final/mvr.def \
+	    $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    | tee $(CHECK_BUILD)/free_area.rpt

@@ -13,3 +13,19 @@ mvr,setup_slack_ns,0.029165
 mvr,synth_cells,45247
 mvr,timed_endpoints,37604
 mvr,wire_length_um,502955
+mvr-eco,bench_overrides_lambda_0,0
+mvr-eco,bench_overrides_lambda_255,215
+mvr-eco,bench_tile_cycles,3328
+mvr-eco,cell_area_um2,8309.16
+mvr-eco,core_area_um2,28796.2
+mvr-eco,die_area_um2,30311.4
+mvr-eco,excepted_endpoints,1232
+mvr-eco,exceptions,20
+mvr-eco,hold_slack_ns,0.006805
+mvr-eco,max_delays_ns,5.889
+mvr-eco,period_ns,0.889
+mvr-eco,power_mw,93.3274
+mvr-eco,setup_slack_ns,0.025864
+mvr-eco,synth_cells,45543
+mvr-eco,timed_endpoints,37918
+mvr-eco,wire_length_um,518793
