@@ -161,8 +161,9 @@ $(ECO_HANDOFF_VIEWS) &: $(ECO_BUILD)/handoff.stamp
 
 eco-layout: $(ECO_HANDOFF_VIEWS) $(ECO_BUILD)/final.png
 
-$(ECO_BUILD)/final.png: $(ECO_FINAL)/mvr.def flow/picture.tcl
-	PICTURE_DEF=$(ECO_FINAL)/mvr.def PICTURE_PNG=$@ $(call run_picture,$(ECO_BUILD),flow/picture.tcl) 2>&1 | tee $(ECO_BUILD)/picture_final.log
+$(ECO_BUILD)/final.png: $(ECO_FINAL)/mvr.def $(ECO_BUILD)/patch_cells.txt flow/picture.tcl
+	PICTURE_DEF=$(ECO_FINAL)/mvr.def PICTURE_PNG=$@ PICTURE_NEW=$(ECO_BUILD)/patch_cells.txt \
+	    $(call run_picture,$(ECO_BUILD),flow/picture.tcl) 2>&1 | tee $(ECO_BUILD)/picture_final.log
 
 # The current release's views, kept in handoff/
 .PHONY: eco-handoff-commit

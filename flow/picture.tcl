@@ -50,6 +50,16 @@ set units {
     7 {u_stream_in.* u_stream_out.*}    #4060ff u_stream_in/out
     5 {u_seq.* u_apb.* u_cdc.*}         #00a000 u_seq/u_apb
 }
+
+# With PICTURE_NEW, a file of cell names, the picture shows an ECO: those
+# cells take u_norm's group and colour, and u_norm's registers are left out.
+set new_cells {}
+if {[info exists ::env(PICTURE_NEW)]} {
+    set file [open $::env(PICTURE_NEW)]
+    set new_cells [split [string trim [read $file]] \n]
+    close $file
+    set units [lreplace $units 8 11 3 {} #ff00ff "release 1.1 cells"]
+}
 set trunk_group 1
 set trunk_color #ffff00
 set tree_group  4
@@ -72,6 +82,12 @@ foreach inst [$block getInsts] {
     if {$group ne ""} {
         dict lappend unit_registers $group [$inst getName]
     }
+}
+foreach name $new_cells {
+    if {[$block findInst $name] eq "NULL"} {
+        error "picture: no cell $name in the layout"
+    }
+    dict lappend unit_registers 3 $name
 }
 foreach {group patterns color title} $units {
     if {![dict exists $unit_registers $group]} {
