@@ -174,9 +174,8 @@ following table lists them in the same form.
 =====================
 
 The plan of release 1.1, the override count made as a functional ECO on the
-routed 1.0 layout (specification, sections 3.6 and 10.1), was reviewed in
-the same way before its design work. The following table lists its five
-findings in the same form. ECO sign-off names the checks and goals of
+routed 1.0 layout (specification, sections 3.6 and 10.1), had five findings
+before its design work. The following table lists them in the same form. ECO sign-off names the checks and goals of
 ``signoff/mvr_eco.toml``, run by ``make signoff``.
 
 .. list-table::
@@ -245,3 +244,13 @@ findings in the same form. ECO sign-off names the checks and goals of
      - One plain 24-bit incrementer (specification 6.4).
      - ECO sign-off ``equiv`` against the patched RTL, and placed timing of
        the counter path (ECO sign-off ``slack``)
+
+Each test of the table passed on the release 1.1 layout: the twelve bench
+runs with OVERRIDES against the model, ``frozen`` and the goals, ``equiv``
+and ``slack`` in sign-off runs 27 and 28; the route stage's list with no
+1.0 clock net changed and ``make check-clock`` on the same layout
+(``runs/011_release_1.1.rst``); the slack of the decision-sum and argmin
+paths before and after in ``doc/release_1.1.rst``, section 3. For E4, the
+first form of the data-cost choice, a tree of compares, missed setup on
+placement estimates and was replaced by the all-pairs form before the first
+sign-off run.

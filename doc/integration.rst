@@ -17,17 +17,30 @@ supply pins are M8 straps. Ports, streams, registers and resets are
 specified in ``doc/interface.rst``, and the function in
 ``doc/specification.rst``.
 
-Sign-off run 21 ended in SIGNOFF PASS on the layout that the flow rebuilds
-from release 1.0. Every figure below that names a run comes from that run's
-report or from its final layout.
+Release 1.1 is the current release. It is an ECO on the routed layout of
+release 1.0 that adds the override count, read in register OVERRIDES
+(section 8), and 440 spare cells (section 9). The outline, the pins, the pin
+order and the abstract are those of release 1.0. The new cells take sites
+that fillers held in release 1.0, so the GDS, the netlist, the parasitics
+and the timing models change (``doc/specification.rst``, section 10.1).
+
+The figures of release 1.1 come from sign-off run 27 of the ECO layout,
+which ended in SIGNOFF PASS and recorded them, and from the project's
+checks on the same layout. The release run on that layout, sign-off run 28,
+ended in SIGNOFF PASS with nothing open and gave the same figures. A figure
+that still comes from release 1.0 names its sign-off run 21, which ended in
+SIGNOFF PASS on the layout that the flow rebuilds from release 1.0. The
+notes of release 1.0 are this file at commit ``6363b29``.
 
 1. Views
 ========
 
-The views of the following table are written by ``make handoff`` into
-``build/mvr/handoff/``. Those marked as committed are also kept in
-``handoff/``, so that the top can be planned from a checkout without a
-rebuild.
+The views of release 1.1 in the following table are written by ``make
+eco-handoff`` into ``build/mvr_eco/handoff/``. Those marked as committed
+are also kept in ``handoff/`` (``make eco-handoff-commit``), so that the
+top can be planned from a checkout without a rebuild. The committed views
+of release 1.0 stay in ``handoff/release_1.0/``, and ``make handoff``
+still writes every view of release 1.0 into ``build/mvr/handoff/``.
 
 ================  ====================  ===========  ==========================================
 View              File                  Committed    Use at the top
@@ -41,6 +54,7 @@ Constraints       ``mvr.sdc``           yes          block constraints, function
 Netlist           ``mvr.v``             no           flat timing and gate-level simulation
 Parasitics        ``mvr_ss.spef``,      no           flat timing with the netlist
                   ``mvr_ff.spef``
+Spare cells       ``mvr_spares.txt``    yes          place of every spare cell (section 9)
 ================  ====================  ===========  ==========================================
 
 The Liberty views are extracted timing models of the routed block, each
@@ -51,18 +65,73 @@ the block's own clock insertion, so the top times paths to and from the
 block from the clock edge at the ``clk`` and ``apb_clk`` pins. Scan shift
 is not modelled in them (section 6). The kit has one set of extraction
 rules, so both parasitics files hold the same RC. The netlist leaves out
-taps, fillers and decaps.
+taps, fillers and decaps, and it contains the spare cells.
 
 The hand-off SDC is ``constraints/mvr_func.sdc`` as the timer reads it on
 the routed tree. Every port budget counts from the mean clock arrival at
 the block's registers, which the file expresses as a ``-reference_pin`` at
 a register whose arrival is nearest that mean.
 
+The following table compares each committed view of release 1.1 with that
+of release 1.0, as ``cmp`` and ``diff`` read them.
+
+==========================  ==========================================================
+View                        Against release 1.0
+==========================  ==========================================================
+``mvr.lef``                 equal byte for byte
+``mvr_pins.txt``            equal byte for byte
+``mvr.sdc``                 differs only in the ``-reference_pin`` of the ``clk`` port
+                            budgets
+``mvr_ss.lib``,             differ, with the arcs below
+``mvr_ff.lib``
+``mvr_spares.txt``          new in release 1.1
+==========================  ==========================================================
+
+The ``clk`` budgets of release 1.0 name
+``u_cost.g_source[6].g_stage[5].word[29]$_DFF_P_/CLK`` and those of release
+1.1 name ``g_lane[1].u_lane.g_pair[0].value[6]$_DFF_P_/CLK``, because
+another register is nearest the mean arrival of the ECO's tree. Every delay
+value is unchanged, and the ``apb_clk`` budgets keep
+``u_apb.apply_write_allowed$_SDFF_PP0_/CLK``.
+
+The following table gives the Liberty tables that moved by more than 1 ps
+from release 1.0, 13 at SS and 14 at FF, as ``make report-liberty-arcs``
+lists them under ``make signoff`` (``build/checks_eco/liberty_arcs/ss.rpt``
+and ``ff.rpt``). Each change is the largest difference over the table's
+values, with the largest value of the 1.0 table in parentheses.
+
+==================  ===========  ===================  ===============  ==============  ==============
+Pin                 Related pin  Timing type          Table            SS (ps)         FF (ps)
+==================  ===========  ===================  ===============  ==============  ==============
+``apb_clk``                      max_clock_tree_path  cell_fall        +3.36 (90.7)    +2.10 (64.5)
+``apb_clk``                      max_clock_tree_path  cell_rise        +4.22 (65.6)    +2.24 (40.0)
+``apb_clk``                      min_clock_tree_path  cell_fall        +2.27 (86.5)    +1.30 (61.5)
+``apb_clk``                      min_clock_tree_path  cell_rise        +2.74 (61.3)    +1.38 (37.1)
+``apb_clk``         ``apb_clk``  min_pulse_width      fall_constraint  at most 1       +3.36 (55.6)
+``apb_clk``         ``apb_clk``  min_pulse_width      rise_constraint  +2.19 (61.5)    +2.09 (31.5)
+``apb_clk``         ``apb_clk``  minimum_period       fall_constraint  +18.43 (592.4)  +10.18 (299.4)
+``apb_clk``         ``apb_clk``  minimum_period       rise_constraint  +18.43 (592.4)  +10.18 (299.4)
+``apb_prdata[19]``  ``apb_clk``  rising_edge          fall_transition  +1.83 (510.0)   +1.91 (257.2)
+``apb_prdata[19]``  ``apb_clk``  rising_edge          rise_transition  +1.61 (703.8)   +1.71 (301.2)
+``clk``                          max_clock_tree_path  cell_fall        at most 1       +3.67 (237.8)
+``clk``                          max_clock_tree_path  cell_rise        at most 1       +3.90 (201.5)
+``clk``             ``clk``      min_pulse_width      fall_constraint  +19.28 (135.3)  +16.18 (94.9)
+``clk``             ``clk``      min_pulse_width      rise_constraint  +6.15 (94.1)    +8.23 (50.4)
+``clk``             ``clk``      minimum_period       fall_constraint  +4.46 (858.7)   at most 1
+``clk``             ``clk``      minimum_period       rise_constraint  +4.46 (858.7)   at most 1
+==================  ===========  ===================  ===============  ==============  ==============
+
+No arc of a data port moved by more than 1 ps except the output transition
+of ``apb_prdata[19]``. The insertion of the clock pins moved by at most
+4.2 ps, and the minimum period of ``apb_clk`` grew by 18.4 ps at SS against
+its 5.0 ns period.
+
 2. Ports
 ========
 
-The following table gives every signal port, generated from the pin order,
-the abstract, the SS Liberty view and the hand-off SDC of run 21. Buses
+The following table gives every signal port, generated by
+``doc/port_table.py`` from the pin order, the abstract, the SS Liberty view
+and the hand-off SDC of release 1.1 in ``handoff/``. Buses
 with the same side, clock and budget share a row. The position is the pin
 centre in um along its edge, measured from the south for the west and east
 edges. The delay is the SDC's input or output delay, max over min, where
@@ -72,6 +141,11 @@ the slew is the worst output transition of the SS Liberty view at the
 SDC's 10 fF load.
 
 .. include:: ports.rst
+
+Against the table of release 1.0, only capacitances and one slew changed,
+on nine rows, by at most 0.07 fF (the upper end of ``apb_pwdata``) and
+0.2 ps (``s_axis_tready``). Every side, layer, position, clock and delay is
+that of release 1.0.
 
 Every input is taken to be driven by BUFx4_ASAP7_75t_R. Every signal
 port has its own buffer next to its pin, and repair never places a cell on
@@ -84,9 +158,10 @@ pins are at the die edge on M4 and M6, and ``scan_en``, ``test_mode`` and
 3. Supply and blockages
 =======================
 
-``VDD`` and ``VSS`` are the block's only supply pins. Each is seven M8
-straps, running east and west across the core from x = 2.16 to 210.06 um,
-as the following table gives.
+The abstract of release 1.1 is that of release 1.0, so this section holds
+for both. ``VDD`` and ``VSS`` are the block's only supply pins. Each is
+seven M8 straps, running east and west across the core from x = 2.16 to
+210.06 um, as the following table gives.
 
 =========  ======  ==========  ==========  ==========================
 Pin        Layer   Width (um)  Pitch (um)  Strap centres, y (um)
@@ -114,15 +189,21 @@ through V8 vias onto the M8 pins.
 
 The SDC drives every input, clocks included, from BUFx4_ASAP7_75t_R with
 no input slew, and loads every output with 10 fF. With sign-off's
-parasitics of run 21, the timer then gives the slews at the clock pins of
-the following table (``make report-paths``, worst path reports).
+parasitics of run 27, the timer then gives the slews at the clock pins of
+the following table (``make report-paths-eco``, worst path reports in
+``build/checks_eco/paths/``). Each pin has a range, because the timer takes
+the low end of the input buffer's capacitance range on early paths and the
+high end on late paths.
 
-===========  ===========  ===========  ============
-Pin          SS (ps)      FF (ps)      Cap SS (fF)
-===========  ===========  ===========  ============
-``clk``      20.1         9.4          2.68
-``apb_clk``  18.8         9.8          2.89
-===========  ===========  ===========  ============
+===========  ============  ============  ============
+Pin          SS (ps)       FF (ps)       Cap SS (fF)
+===========  ============  ============  ============
+``clk``      18.0 to 20.1  9.4 to 10.3   2.09 to 2.68
+``apb_clk``  19.0 to 21.2  9.9 to 10.9   2.36 to 2.96
+===========  ============  ============  ============
+
+Against the same reports of release 1.0, the ``clk`` figures are unchanged
+and those of ``apb_clk`` rose by at most 0.2 ps and 0.06 fF.
 
 Each clock pin drives one BUFx16f_ASAP7_75t_SL. The top should deliver a
 slew of this order. For other slews the Liberty views give the insertion
@@ -134,30 +215,36 @@ clock pins.
 
 The following table gives the clock arrival at the register and memory
 clock pins from the clock pin, as the project's clock check measured it on
-sign-off's parasitics of run 21 (``make check-clock`` under ``make
-signoff``), with the mean arrival that sign-off gives. The functional and
-shift modes give the same figures.
+sign-off's parasitics of the ECO layout (``make check-clock`` under ``make
+checks-eco``), with the mean arrival that sign-off run 27 gives. The check
+read the extraction of run 26, on the same layout, whose figures equal run
+27's. The functional and shift modes give the same figures, as they did in
+release 1.0 (run 21). The ECO keeps the trunk and every 1.0 sink of the
+tree, and adds only the leaves of its new registers
+(``doc/specification.rst``, section 10.1).
 
 ===========  =========  ======  ========  =========  ========
 Clock        Sinks      Corner  Min (ps)  Mean (ps)  Max (ps)
 ===========  =========  ======  ========  =========  ========
-``clk``      registers  SS      256.6     266.0      288.2
-``clk``      registers  FF      169.4     178.6      190.4
-``clk``      memories   SS      215.3                250.7
-``clk``      memories   FF      139.4                170.0
-``apb_clk``  registers  SS      49.4      50.1       50.6
-``apb_clk``  registers  FF      30.4      31.0       31.8
+``clk``      registers  SS      256.7     266.8      288.2
+``clk``      registers  FF      169.5     179.0      194.2
+``clk``      memories   SS      215.2                251.3
+``clk``      memories   FF      139.4                170.8
+``apb_clk``  registers  SS      52.4      53.5       54.7
+``apb_clk``  registers  FF      31.9      32.9       34.1
 ===========  =========  ======  ========  =========  ========
 
-The block's limits are 350 ps of insertion delay and 80 ps of skew. Run 21
-gives 31.6 ps of skew at the registers and 72.9 ps with the memories, and
-the registers on port paths lie within 7.1 ps of the mean at SS. The top
-balances the block against its neighbours by the mean arrival, because the
-stream budgets of section 2 count from it. The motion estimator's and the
-frame-buffer writer's registers should therefore see the converter's clock
-266 ps (SS) or 178.6 ps (FF) after the ``clk`` pin.
+The block's limits are 350 ps of insertion delay and 80 ps of skew. Run 27
+gives 31.5 ps of skew at the registers, and the registers on port paths lie
+within 7.6 ps of the mean at SS. With the memories the clock check gives
+72.9 ps of skew at SS. Against release 1.0 the latest ``clk`` register at
+FF arrives 3.8 ps later, and the ``apb_clk`` arrivals are 1.5 to 4.1 ps
+later. The top balances the block against its neighbours by the mean
+arrival, because the stream budgets of section 2 count from it. The motion
+estimator's and the frame-buffer writer's registers should therefore see
+the converter's clock 266.8 ps (SS) or 179.0 ps (FF) after the ``clk`` pin.
 ``apb_clk`` carries only APB and scan chain 15, with a budget of 2.0 ns, so
-its 50 ps needs no balancing.
+its insertion delay needs no balancing.
 
 4.3 Resets
 ----------
@@ -168,22 +255,26 @@ own domain, and its port path is bounded to one period of that domain's
 clock with no hold relation. Each reset must stay low for at least 40 ns
 (45 ``clk`` cycles and 8 ``apb_clk`` cycles) with both clocks running
 (``doc/interface.rst``, section 5.3). A shorter reset can leave a transfer
-between the clocks waiting.
+between the clocks waiting. In release 1.1 a core reset also clears the
+override count, and an APB reset does not (section 8).
 
 5. Power and IR drop
 ====================
 
 The sign-off power analysis ran at TT only, with the activity of the
-sustained workload (bench run ``test=workload``, 19,114.8 ns at 889 ps,
-mode func). The following table gives its figures from run 21.
+sustained workload (bench run ``test=workload``, 19,216.4 ns at 889 ps,
+mode func). The following table gives its figures from run 27. The two
+lines of the memories' own views are the sums over the seven macros in
+sign-off's power by instance, as run 28 wrote it with the same totals
+(``build/signoff/mvr-eco/power/instances.tsv``).
 
 ================================================  ==========
 Figure                                            Value (mW)
 ================================================  ==========
-Total on the workload                             92.78
-Clock network                                     9.17
-Registers                                         14.38
-Combinational cells                               15.89
+Total on the workload                             93.33
+Clock network                                     9.28
+Registers                                         14.47
+Combinational cells                               16.23
 Memories, from the kit's views                    22.35
 Memories, stated figure (8 mW and 3 mW a macro)   31.00
 Leakage, all cells and memories                   1.02
@@ -195,52 +286,67 @@ leakage. The memories' share is their Liberty power plus the stated 8 mW
 for each 256x256 macro and 3 mW for each smaller one, 31 mW in all. Leakage was
 computed at TT only. No SS or FF power or leakage was run.
 
-The static IR drop was computed with ideal supplies at the seven M8 pin
-straps of each rail, at 0.70 V, as the following table gives.
+Against release 1.0 (run 21) the total rose by 0.55 mW, mostly in the
+combinational cells, and the leakage is unchanged.
 
-=========  ==========  ========  ==========  ===========================
-Rail       Drop (mV)   Drop      Limit       Worst place
-=========  ==========  ========  ==========  ===========================
-``VDD``    11.75       1.68%     3%          ``u_msg_mem_e`` clock pin (142, 8)
-``VSS``    9.64        1.38%     3%          ``u_edge_mem`` (197, 124)
-=========  ==========  ========  ==========  ===========================
+The static IR drop of run 27 was computed with ideal supplies at the seven
+M8 pin straps of each rail, at 0.70 V, as the following table gives. The
+worst place is an instance with its x and y in um.
+
+=========  ==========  ========  ======  ==============================================
+Rail       Drop (mV)   Drop      Limit   Worst place
+=========  ==========  ========  ======  ==============================================
+``VDD``    11.79       1.68%     3%      ``u_msg_mem_e.u_ram_clk_pin`` (141.75, 7.83)
+``VSS``    9.64        1.38%     3%      ``u_edge_mem.u_ram`` (197.47, 124.37)
+=========  ==========  ========  ======  ==============================================
 
 The 3% per rail is the block's share of the chip's drop, and the top's
 drop up to the M8 pins adds to it. A top that plans with the measured
-figure has 1.68% of ``VDD`` and 1.38% of ``VSS`` taken inside the block.
+figure has 1.68% of ``VDD`` and 1.38% of ``VSS`` taken inside the block,
+as in release 1.0.
 
 6. Scan
 =======
 
 The block has 16 scan chains, inserted and stitched in the layout flow.
 Chain ``n`` runs from ``scan_in[n]`` on the west edge to ``scan_out[n]`` on
-the east edge.
-The following table gives the chains of run 21's layout, from the stitch
-report and the project's scan shift simulation of the final netlist
-(``make check-scan``, 16 chains passed).
+the east edge. The following table gives the chains of release 1.1, from
+the stitch report of the ECO layout. The project's scan shift simulation
+of the ECO netlist (``make check-scan`` under ``make checks-eco``) shifted
+through all 16 chains and passed, with the lengths and inversions of the
+table.
 
 =================  ===========  ======  ============
 Chains             Clock        Flops   Inverted
 =================  ===========  ======  ============
-0 to 6, 8 to 14    ``clk``      577     yes
-7                  ``clk``      576     no
-15                 ``apb_clk``  131     yes
+0 to 7             ``clk``      581     yes
+8 to 14            ``clk``      580     no
+15                 ``apb_clk``  155     yes
 =================  ===========  ======  ============
 
 The kit's scan flop (SDFH) has only an inverted output, and each flop's
 output feeds the next flop's scan input, so a chain inverts when it holds
 an odd number of flops.
 
+The chains differ from those of release 1.0, so a shift sequence written for
+release 1.0 does not fit release 1.1. In release 1.0 (run 21) chains 0 to 6
+and 8 to 14 held 577 flops, chain 7 held 576 and chain 15 held 131. The ECO
+joins each of its 54 new ``clk`` flops and 24 new ``apb_clk`` flops to the
+nearest chain of its own domain (``doc/specification.rst``, section 7), so
+chain 7 now inverts and chains 8 to 14 no longer do. The 40 spare flops
+(section 9) are in no chain.
+
 Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at
-5.0 ns (200 MHz). ``scan_en`` selects every scan input and opens every
-clock gate, and ``test_mode`` bypasses both reset synchronizers. The
-project's shift simulation holds ``rst_n`` and ``apb_rst_n`` high, and the
-top should do the same. Sign-off run 21 timed shift mode with a 2.0 ns
-budget on every port (``constraints/mvr_shift.sdc``), with 2.339 ns of
-setup slack at SS and 27.2 ps and 9.7 ps of hold slack at SS and FF. The hand-off Liberty views
-and SDC are functional, with ``scan_en`` and ``test_mode`` held at 0, so
-the top times shift from the shift constraints on the netlist and
-parasitics. No capture mode was timed.
+5.0 ns (200 MHz). ``scan_en`` selects every scan input and opens every clock
+gate, and ``test_mode`` bypasses both reset synchronizers. The project's
+shift simulation holds ``rst_n`` and ``apb_rst_n`` high, and the top should
+do the same. Sign-off run 27 timed shift mode with a 2.0 ns budget on every
+port (``constraints/mvr_shift.sdc``), with 2.329 ns of setup slack at SS
+and 26.3 ps and 6.8 ps of hold slack at SS and FF. In release 1.0 (run 21)
+these were 2.339 ns, 27.2 ps and 9.7 ps. The hand-off Liberty views and SDC
+are functional, with ``scan_en`` and ``test_mode`` held at 0, so the top
+times shift from the shift constraints on the netlist and parasitics. No
+capture mode was timed.
 
 7. Streams
 ==========
@@ -263,10 +369,15 @@ good. A strip's last tile never waits for input and always leaves the block
 in full, so a field ends without a flush once its last tile carries
 ``s_axis_tuser[1]``. The tile after it runs as a strip's first tile.
 
-The output is 256 beats a tile in raster order, held while
-``m_axis_tready`` is 0 (``doc/interface.rst``, section 3). Backpressure and
-input gaps stall the core and change only timing. Without them a tile takes
-3,328 cycles (bench, run 21), within the 3,400 allowed.
+The output is 256 beats a tile in raster order, held while ``m_axis_tready``
+is 0 (``doc/interface.rst``, section 3). Backpressure and input gaps stall
+the core and change only timing. Without them a tile took 3,328 cycles in
+release 1.0 (bench, run 21), within the 3,400 allowed. Release 1.1 keeps the
+latency of every output beat (``doc/specification.rst``, section 6.4), and
+its bench gives the same 3,328 cycles a tile (``test=workload``, run 27).
+In the two bench runs with input gaps and backpressure (``test=stalls``),
+the longest interval between tile ends was 3,344 cycles net of its stalled
+cycles.
 
 Each reset alone is specified in ``doc/interface.rst``, sections 5.1 and
 5.2. A core reset loses the tiles and beats in flight, holds
@@ -278,8 +389,115 @@ weights it holds. The APB master must be reset with ``apb_rst_n``. New
 weights written through APB apply from the next tile start
 (``doc/specification.rst``, section 5.5).
 
-8. Estimates and unchecked items
-================================
+8. Registers changed in release 1.1
+===================================
+
+Release 1.1 adds one register, as the following table gives
+(``doc/interface.rst``, section 4.1). Every other register keeps its
+offset, content and reset value, and ID reads 0x4D565231 in both releases.
+
+=======  ============  ====  ==================================================
+Offset   Name          Type  Content
+=======  ============  ====  ==================================================
+0x014    OVERRIDES     RO    override count (23:0), bits 31:24 read 0
+=======  ============  ====  ==================================================
+
+The override count is the number of decisions in which the regularizer
+overrides the data-cost choice, that is, output beats whose chosen index
+differs from the candidate of lowest data cost (``doc/specification.rst``,
+section 3.6). Every output beat is one decision, and the padding rows of a
+strip's last tile are counted too. A write to OVERRIDES is refused with
+``apb_pslverr``, as for every read-only register. In release 1.0 the offset
+0x014 is not mapped and an access to it is refused, so firmware can tell the
+two releases apart by a read of 0x014.
+
+Firmware that reads OVERRIDES must allow for the following
+(``doc/interface.rst``, sections 4.3, 4.4, 5.1 and 5.2).
+
+- The count is 24 bits wide and wraps from 16,777,215 to 0. The overrides
+  between two reads are their difference modulo 2^24. A field of 2,040
+  tiles gives at most 522,240 overrides, so that difference is exact for
+  reads at most 32 fields apart.
+- A core reset clears the count, together with the STATUS counts. An APB
+  reset does not clear it. After an APB reset OVERRIDES reads 0 until the
+  first status word arrives, 3 ``apb_clk`` cycles after ``apb_pready``
+  rises, and then reads the core's count again.
+- OVERRIDES, STATUS and CORE_WEIGHTS are read from one held word, which the
+  core loads in one cycle and sends to the APB side by the four-phase
+  handshake of section 4.3 of the interface document. One read of OVERRIDES
+  returns the old or the new word whole. An override counted in the cycle
+  in which the word is loaded is in the next word.
+- The count takes a beat as it enters the output buffer, while the STATUS
+  tile count takes a tile only when its last beat has left the block. While
+  tiles are in flight, OVERRIDES can therefore run ahead of STATUS and
+  include decisions of tiles that the tile count does not yet include, and
+  a read of STATUS and one of OVERRIDES can come from two words. The two
+  describe the same tiles once no tile is in flight and the handshake has
+  run once after that.
+
+9. Spare cells
+==============
+
+Release 1.1 places 440 spare cells for later fixes that change only metal
+and vias. They stand in 40 clusters of 11 cells, one at each point of a
+20 um grid over the core, except where the point falls on a macro or in the
+candidate channel between the two candidate memories. Every spare cell is
+an R-VT cell of the kit (``_ASAP7_75t_R``). The following table gives the
+masters, counted from ``handoff/mvr_spares.txt``.
+
+=======================  ===========  =======
+Master                   Per cluster  In all
+=======================  ===========  =======
+NAND2x1_ASAP7_75t_R      2            80
+INVx1_ASAP7_75t_R        2            80
+NOR2x1_ASAP7_75t_R       1            40
+BUFx2_ASAP7_75t_R        1            40
+AOI21x1_ASAP7_75t_R      1            40
+OAI21x1_ASAP7_75t_R      1            40
+AO22x1_ASAP7_75t_R       1            40
+SDFHx1_ASAP7_75t_R       1            40
+TIELOx1_ASAP7_75t_R      1            40
+All                      11           440
+=======================  ===========  =======
+
+Every input of a cluster's cells is tied low to the cluster's own TIELOx1
+cell, the spare flop's clock, scan input and scan enable included, and
+every output is unloaded. A spare flop therefore takes no clock until a
+fix connects one. The cells are marked dont_touch, so the flow's repair
+leaves them as they are. Their outputs drive nothing, so the unknown state
+of the spare flops reaches no port in a gate-level simulation. The kit has
+no two-input multiplexer, so a fix makes one from the AO22 and one of the
+cluster's inverters on the select.
+
+``handoff/mvr_spares.txt`` gives the cluster, name, master, lower-left
+corner (x and y in um) and orientation of every spare cell. The following
+table gives the clusters by row of the grid, numbered from the southwest,
+with the place of each cluster's tie cell (``spare_N_tie``). The lower-left
+corners of a cluster's other cells lie within 7.2 um of its tie cell's in x
+and in y.
+
+========  ==============  ========================================================
+Clusters  Tie y (um)      Tie x (um), west to east
+========  ==============  ========================================================
+0 to 8    11.3 to 13.0    11.2, 31.9, 51.9, 72.1, 91.9, 105.2, 141.9, 174.7, 191.6
+9 to 12   31.6 to 32.7    105.0, 141.8, 174.5, 192.5
+13 to 17  51.8 to 55.4    112.2, 132.6, 152.2, 174.3, 192.2
+18 to 22  71.5 to 72.4    112.1, 132.0, 151.5, 172.5, 192.0
+23 to 27  88.0 to 92.1    109.3, 132.8, 150.0, 174.3, 192.4
+28 to 31  108.5 to 112.3  105.2, 141.8, 174.3, 189.6
+32 to 39  130.7 to 132.6  11.6, 31.6, 52.2, 71.5, 92.9, 105.4, 141.9, 174.3
+========  ==============  ========================================================
+
+The spare cells are placed and take their supply from the row rails like
+every other cell, so a fix can use them without a change to the base
+layers. It disconnects each input that it uses from the cluster's tie net,
+routes it to its new driver and connects the cell's output to the new
+loads. A spare flop also needs its clock pin moved from the tie net to a
+nearby leaf net of the clock tree. Inputs that the fix leaves unused stay
+on the tie net.
+
+10. Estimates and unchecked items
+=================================
 
 The kit's SRAM macros (fakeram) have a typical timing and power view only
 and no layout. The following table lists what rests on them, and what
@@ -297,11 +515,13 @@ Static IR drop            from that power, an estimate
 GDS                       the memories are empty cells, because the kit has no
                           layout for them
 DRC                       the memories taken as their LEF pins, on 66 of the die's
-                          330 windows, with 32,259 markers in 14 rules that stock
-                          blocks break too left unjudged
+                          330 windows, with 34,078 markers in 14 rules that stock
+                          blocks break too left unjudged (run 27)
 LVS                       the kit has no LVS deck, so metal and vias were traced to
                           the cells' and memories' pins and no device was extracted
 Antennas                  not checked, because the kit has no antenna rules
 Memory function           the project's model, in which a write replaces the whole
                           word without a mask, as a real SRAM must also do
+Spare cells               placed, tied and routed to their tie cells, and no fix
+                          that uses them has been built or timed
 ========================  ===========================================================
