@@ -166,6 +166,7 @@ signoff-1.1: eco-layout | signoff-1.0
 	$(MAKE) --no-print-directory checks-eco
 	$(MAKE) --no-print-directory report-paths-eco
 	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_eco
+	$(MAKE) --no-print-directory report-free-area CHECK_BUILD=build/checks_eco
 
 checks-eco:
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)

@@ -40,6 +40,12 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 21     sign-off      45,247      +29.2     0          +9.7      0         0      8,154.5     ``010_release.rst``
 22     sign-off      45,247      +29.2     0          +9.7      0         0      8,154.5     ``010_release.rst``
 23     sign-off      45,247      +29.2     0          +9.7      0         0      8,154.5     ``010_release.rst``
+24     ECO sign-off  45,543      +24.3     0          +6.6      0         0      8,309.2     ``011_release_1.1.rst``
+25     ECO sign-off  45,543      +26.7     0          +6.5      0         0      8,309.2     ``011_release_1.1.rst``
+26     ECO sign-off  45,543      +25.9     0          +6.8      0         0      8,309.2     ``011_release_1.1.rst``
+27     ECO sign-off  45,543      +25.9     0          +6.8      0         0      8,309.2     ``011_release_1.1.rst``
+28     ECO sign-off  45,543      +25.9     0          +6.8      0         0      8,309.2     ``011_release_1.1.rst``
+29     both levels   45,543      +25.9     0          +6.8        0         0      8,309.2     ``011_release_1.1.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 
 Hold before the clock tree is shown for reference only, since the tree and
@@ -51,7 +57,13 @@ flow of run 15 without the x8 rule of the ``scan_en`` tree, before and
 after the ECO stage's slew repair with the case-held inputs freed. Run 17
 failed the new slew guard (38 pins over) and run 18 passed sign-off's
 electrical check. Their area was not read. Run 21 recorded ``runs/signoff.csv``, run 22 was
-the release run, and run 23 was ``make signoff`` from a fresh clone. The cell counts of runs 10 to 13 are
+the release run, and run 23 was ``make signoff`` from a fresh clone. Runs
+24 to 29 are sign-off runs of release 1.1, the ECO on the 1.0 layout
+(``signoff/mvr_eco.toml``): 24 to 26 failed checks that the ECO stage then
+fixed, 27 recorded the ``mvr-eco`` figures, 28 was the release run, and 29
+was ``make signoff`` from a fresh clone, which signs off both releases (its
+row gives the 1.1 figures). Run 24's checks read two builds of the ECO
+layout, so its figures are only indicative. The cell counts of runs 10 to 13 are
 those of synthesis as the sign-off command counts them.
 
 2. Size
