@@ -44,7 +44,7 @@ Port                    Dir   Width   Function                               Sid
 ======================  ====  ======  =====================================  ======
 
 ``scan_en``, ``test_mode`` and ``scan_in`` must be 0 in functional use.
-Release 1.1 keeps these ports, their sides and their timing.
+Releases 1.1 and 1.2 keep these ports, their sides and their timing.
 
 2. Input stream
 ===============
@@ -94,6 +94,10 @@ a tile, and a tile with an error on its own beats, its completing beat
 included, runs as a strip's first tile, as does the next tile to complete
 after any other framing error (specification, section 4). Beats discarded
 after a core reset are not counted.
+
+One beat counts at most two errors. A start marker inside a tile with
+``s_axis_tlast`` at 1 abandons the partial tile and is also a beat other
+than 1,023 with ``s_axis_tlast``. STATUS gives the count (section 4.1).
 
 2.4 Flow control
 ----------------
@@ -145,7 +149,8 @@ Offset   Name          Type  Content
 0x004    WEIGHTS       RW    w_amb (4:0), lambda (15:8), trunc (23:16)
 0x008    APPLY         RW    write 1 to bit 0 to transfer WEIGHTS to the core;
                              bit 0 reads 1 while a transfer is pending
-0x00C    STATUS        RO    tiles finished (15:0), framing errors (23:16)
+0x00C    STATUS        RO    tiles finished (15:0), framing errors (23:16),
+                             the errors saturating from release 1.2
 0x010    CORE_WEIGHTS  RO    last set transferred to the core, fields as WEIGHTS
 0x014    OVERRIDES     RO    override count (23:0), from release 1.1
 =======  ============  ====  ==================================================
@@ -156,8 +161,12 @@ The core takes the set that CORE_WEIGHTS shows into use at its next tile
 start (specification, section 5.5).
 
 The tile count in STATUS counts the tiles whose last output beat has left
-the block, and the error count counts framing errors. Both wrap, and both
-restart from 0 after a core reset.
+the block, and the error count counts framing errors. The tile count wraps.
+From release 1.2 the error count saturates. It adds the 0, 1 or 2 errors of
+each cycle and stops at 255, so 254 plus 1 or 2 gives 255, and 255 plus any
+number of errors stays 255. In releases 1.0 and 1.1 the error count wraps
+from 255 to 0 as the tile count does, so exactly 256 errors read as 0. Both
+counts restart from 0 after a core reset.
 
 From release 1.1 OVERRIDES holds the override count of the specification,
 section 3.6, which counts the output beats whose chosen index differs from
@@ -209,6 +218,8 @@ STATUS read while a new status word arrives         old or new word whole, order
 Core read and loader write on one candidate memory  core read first, loader word waits
 Output stall and input stall in the same cycle      one stall, same outcome as either
 Weight transfer completing in a tile's first cycle  applies from the tile after
+Two framing errors on one beat                      count rises by 2, from release 1.2 at
+                                                    most to 255
 OVERRIDES read while a new status word arrives      old or new word whole, order free
 Override counted as the held word is loaded         in the next word, not in this one
 STATUS and OVERRIDES read one after the other       may come from two words while tiles run

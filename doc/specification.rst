@@ -30,8 +30,11 @@ stream with it.
 Release 1.1 adds one function to release 1.0, a count of the decisions in
 which the messages override the data cost (section 3.6), readable over APB.
 It also adds spare cells for later metal fixes, and is made as an ECO on
-the routed 1.0 layout (section 10.1). Whatever this document does not mark
-as from release 1.1 holds for both releases.
+the routed 1.0 layout (section 10.1). Release 1.2 makes the framing-error
+count saturate at 255 instead of wrapping (section 4.1), and is made as a
+metal-only ECO with the spare cells of release 1.1 (section 10.2). What this
+document marks as from release 1.1 also holds for release 1.2, and whatever
+it does not mark holds for all three releases.
 
 1.1 Parameters
 --------------
@@ -249,6 +252,27 @@ following holds. Otherwise it uses the edge messages of the tile before it.
 A tile is a strip's last tile when ``s_axis_tuser[1]`` was 1 on its first
 beat.
 
+4.1 Framing-error count
+-----------------------
+
+The input stream unit counts the framing errors of ``doc/interface.rst``,
+section 2.3, and STATUS shows the count in bits 23:16. The count is 8 bits
+wide, sits in the ``clk`` domain, and a core reset clears it. One beat
+counts at most two errors (a start marker inside a tile with
+``s_axis_tlast`` at 1), so the count rises by 0, 1 or 2 in a cycle, and
+never by more.
+
+In releases 1.0 and 1.1 the count wraps from 255 to 0, so after exactly 256
+errors it reads 0 and a broken input link can go unseen. From release 1.2
+the count saturates. It adds each cycle's increment and stops at 255, so 254
+plus 1 or 2 gives 255, and 255 plus any increment stays 255 until a core
+reset. The tile count in STATUS and the override count still wrap.
+
+From release 1.2 the reference model saturates the count in every run. The
+malformed-input run of the testbench takes it to 254 and on with a double
+increment at 254 and single and double increments at 255, and reads STATUS
+exactly at each step.
+
 5. Operation
 ============
 
@@ -448,6 +472,25 @@ the unit's beat valid (its registered output valid and the advance). It is
 not pipelined, because the status word can load the count in any cycle and
 must never take a value with a carry still in flight.
 
+6.5 Framing-error count
+-----------------------
+
+The input stream unit registers each beat's increment (0 to 2) and adds it
+to the count in the next cycle, off the input path. From release 1.2 the
+adder takes a gated increment. With P the AND of count bits 7:1, increment
+bit 1 is gated off when P is 1. Increment bit 0 passes when P is 0, is 0 at
+255, and is the OR of both increment bits at 254.
+
+The RTL states the saturation in exactly this form, and not as
+``min(count + increment, 255)``. The two agree for every increment that
+the loader makes, but sign-off's equivalence and RTL checks start from free
+register states, in which the 2-bit increment register can hold 3. At
+count 253 with increment 3 the minimum gives 255 and the gated form gives 0.
+The ECO maps the gated form onto spare cells, so only RTL in that form can
+be proved equal to the layout for all four values. Gating the two increment
+bits changes two nets of the 1.0 adder, where forcing the eight count
+inputs would change eight.
+
 7. Clocks, resets and modes
 ===========================
 
@@ -478,6 +521,7 @@ enables are tied to ``scan_en``.
 The RTL of release 1.1 adds 54 flops to the core's domain (30 in the
 decision unit and 24 in the held status word) and 24 to the APB domain (the
 status copy). They are scan flops and join the nearest chain of their own domain.
+Release 1.2 adds no flop.
 
 8. Targets
 ==========
@@ -820,3 +864,42 @@ clock tree changes but on the leaf nets that the new flops join, and the
 nets that the ECO reroutes are listed by class. Timing repair sizes and
 buffers new cells only and moves no 1.0 cell. The equivalence check compares the ECO netlist with the
 synthesis of the patched RTL.
+
+10.2 Release 1.2
+----------------
+
+Release 1.1 stays frozen as release 1.0 does. ``make`` rebuilds its routed
+database from the 1.0 RTL, the 1.1 patch and the 1.1 ECO stage. Release 1.2
+is a metal-only ECO on that database. No cell is added, removed, moved or
+resized, and the fill stays. Its RTL, model and testbench changes are a
+second patch in ``eco/``, applied to a copy after the 1.1 patch, and it has
+its own sign-off configuration (``signoff/mvr_metal.toml``) with the same
+limits, a ``[frozen]`` table and goals of its own.
+
+The patched RTL is synthesized with the same script, and the equivalence
+check compares the ECO netlist with that synthesis. The ECO netlist is the
+1.1 netlist with the change mapped onto named spare cells. Spare inputs are
+taken off their tie cell, the cut 1.1 nets are reconnected, and nothing
+else changes. The spares are used as placed, with their own drive, from the
+clusters nearest the count registers in the northwest corner. No spare flop
+is used, because its clock pin would join a leaf net of the frozen clock
+tree. The spares are dont_touch in the 1.1 database, and the router will
+not connect a pin of such a cell, so the stage clears it on the spares that
+it uses and on no other cell.
+
+The 1.1 route stage is not reused, because its rule repair moves held nets
+and it routes a tapped net again whole. Release 1.2 has its own route
+stage. A tapped net keeps its wiring and gains a branch, the new
+connections are routed on M2 to M4, the wire of each spare input taken off
+its tie net is trimmed, and the rule repair runs with only the change's
+nets free. The stage fails if the wiring of any other net differs from
+release 1.1.
+
+Every pin connection is a VIA12 with an M1 pad, so the change's masks are
+M1 to M4 and V1 to V3. M5 to M9 and V4 to V9 keep every shape. Two count
+nets already carry M5 wiring, and a branch leaves it as it is. The
+``[frozen]`` table holds the base layers, pins, pin order, outline, clock
+tree and those upper layers, with no exception. Timing repair may not size
+or buffer, so a failing path is fixed by another choice of spares or of
+routing. The abstract and pin order stay those of release 1.1 byte for
+byte, and the spare-cell table marks the cells used.
