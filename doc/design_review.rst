@@ -254,3 +254,75 @@ paths before and after in ``doc/release_1.1.rst``, section 3. For E4, the
 first form of the data-cost choice, a tree of compares, missed setup on
 placement estimates and was replaced by the all-pairs form before the first
 sign-off run.
+
+4. Release 1.2 review
+=====================
+
+The plan of release 1.2, the saturating framing-error count made as a
+metal-only ECO with the spare cells of release 1.1 (specification, sections
+4.1, 6.5 and 10.2), had five findings before its design work. The following
+table lists them in the same form. Metal sign-off names the checks and
+goals of ``signoff/mvr_metal.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The equivalence and RTL checks start from free register states, so
+       the 2-bit increment register can hold 3. At count 253 with
+       increment 3, RTL written as ``min(count + increment, 255)`` gives
+       255, while the gated increment mapped onto the spares gives 0.
+     - high
+     - The RTL states the saturation as the gated increment itself, and
+       the specification gives the increment as at most 2 a cycle
+       (specification 4.1 and 6.5).
+     - metal sign-off ``equiv`` and ``rtl``
+   * - M2
+     - The 1.1 route stage routes on M2 to M7, its rule repair moved 31
+       held 1.0 nets, and it routes a tapped net again whole. The change's
+       nets would move their neighbours on any layer, beyond the bound on
+       rerouted nets and the layer freeze.
+     - high
+     - A route stage of its own: tapped nets keep their wiring and gain a
+       branch, new connections on M2 to M4, tie wires trimmed, and the rule
+       repair with only the change's nets free (specification 10.2).
+     - the 1.2 route stage's own wiring comparison, which fails if the
+       wiring of any other net differs from 1.1, and metal sign-off
+       ``frozen`` with the goal ``nets_rerouted`` at most 23
+   * - M3
+     - The QN net of ``errors[4]`` and the true net of ``errors[7]`` carry
+       M5 wiring, and every spare pin connection is a VIA12 with an M1 pad,
+       so a freeze of every layer above M4 and below M2 fails at the first
+       spare input or rerouted count net.
+     - medium
+     - The change's masks are M1 to M4 and V1 to V3, a tapped net keeps
+       its wiring, and M5 to M9 with V4 to V9 are frozen.
+     - metal sign-off ``frozen`` with the layers V4 to V9 and M5 to M9 kept
+   * - M4
+     - The spares are dont_touch, and the router refuses to connect or
+       disconnect a pin of such a cell, so the first spare input taken off
+       its tie net stops the stage.
+     - low
+     - dont_touch cleared on the used spares only, which the spare-cell
+       table records.
+     - the ECO stage's run log, and the spare-cell table
+       (``handoff/mvr_spares.txt``), which marks the used spares
+   * - M5
+     - A bench run of its own for the saturation would take the bench past
+       its twelve runs.
+     - low
+     - The malformed-input run is extended. A start marker inside a tile
+       with ``s_axis_tlast`` at 1 counts two errors, so about 130 beats
+       reach 254, then 254 plus 2, 255 plus 1 and 255 plus 2.
+     - ``test=malformed``, with STATUS checked exactly at each step
+
+No test of this table has run yet, so the outcome of each is open: the
+extended ``test=malformed`` for M5, the ECO stage's log and the spare-cell
+table for M4, the route stage's comparison for M2, and metal sign-off
+``equiv``, ``rtl`` and ``frozen`` with the goals for M1 to M3.

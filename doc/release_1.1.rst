@@ -106,7 +106,9 @@ Nets rerouted (sign-off)                    2,507               at most 3,000
 Nets changed, the patch's own               1,306               route stage list
 1.0 nets released near new pins             1,124               route stage list
 1.0 nets touched by the rule repair         31                  route stage list
-1.0 clock nets changed                      0                   0 (the stage fails)
+1.0 clock nets changed                      21 leaf nets,       no other clock net
+                                            rerouted with new   (the stage fails)
+                                            sinks
 Fillers removed, cut, added                 5,597, 199, 369     not cells of logic
 ==========================================  ==================  ==================
 
