@@ -117,6 +117,7 @@ ci-flow: check-place check-floorplan
 
 include flow/backend.mk
 include flow/patch.mk
+include flow/metal.mk
 include checks/checks.mk
 
 # Port table of the integration notes, from the committed hand-off views of
@@ -140,7 +141,7 @@ SIGNOFF_BUILD := build/signoff/$(DESIGN)
 # The clock check and the path report read the parasitics of the sign-off
 # run, so that they measure on its extraction. Release 1.0 is signed off as
 # released, then release 1.1, the ECO on it, with the same checks on its
-# layout.
+# layout, and release 1.2 on 1.1.
 ECO_SIGNOFF_BUILD := build/signoff/mvr-eco
 
 ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
@@ -150,9 +151,9 @@ ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
               CHECK_CLOCK_SPEF_FF=$(ECO_SIGNOFF_BUILD)/parasitics/FF.spef \
               XCHECK_RTL="$(ECO_RTL) $(sort $(wildcard rtl/model/*.v))"
 
-.PHONY: signoff-1.0 signoff-1.1 checks-eco report-paths-eco
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 checks-eco report-paths-eco checks-metal report-paths-metal
 
-signoff: signoff-1.0 signoff-1.1
+signoff: signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0: handoff picture-final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS)
@@ -174,6 +175,30 @@ checks-eco:
 report-paths-eco:
 	$(MAKE) --no-print-directory report-paths $(ECO_CHECKS)
 
+# Release 1.2, the metal-only change on 1.1, with the same checks on its
+# layout. Its flops and chains are those of 1.1.
+METAL_SIGNOFF_BUILD := build/signoff/mvr-metal
+
+METAL_CHECKS := CHECK_DESIGN_BUILD=$(METAL_BUILD) CHECK_BUILD=build/checks_metal \
+                CHECK_FLOORPLAN=$(BUILD)/floorplan.def CHECK_SCAN_REPORT=$(ECO_BUILD)/scan_chains.rpt \
+                CHECK_SIGNOFF_BUILD=$(METAL_SIGNOFF_BUILD) HANDOFF_SIGNOFF=$(METAL_SIGNOFF_BUILD) \
+                CHECK_CLOCK_SPEF_SS=$(METAL_SIGNOFF_BUILD)/parasitics/SS.spef \
+                CHECK_CLOCK_SPEF_FF=$(METAL_SIGNOFF_BUILD)/parasitics/FF.spef \
+                XCHECK_RTL="$(METAL_RTL) $(sort $(wildcard rtl/model/*.v))"
+
+signoff-1.2: metal-layout | signoff-1.1
+	signoff run signoff/mvr_metal.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory checks-metal
+	$(MAKE) --no-print-directory report-paths-metal
+	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_metal \
+	    LIBERTY_OLD_VIEWS=handoff/release_1.1 LIBERTY_NEW_VIEWS=$(METAL_HANDOFF)
+
+checks-metal:
+	$(MAKE) --no-print-directory checks $(METAL_CHECKS)
+
+report-paths-metal:
+	$(MAKE) --no-print-directory report-paths $(METAL_CHECKS)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -182,7 +207,7 @@ report-paths-eco:
 ci-sim:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-ci --only lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-sim ci-sim-eco ci-flow equiv early
+CI_STEPS := ci-sim ci-sim-eco ci-sim-metal ci-flow equiv early
 
 # Every step runs, and the last line counts them.
 ci:

@@ -210,14 +210,16 @@ foreach side $sides {
     # Named endpoints of the decision unit and the status word, which the
     # release 1.1 ECO adds to or loads: the decision sums (from the D(k)
     # registers), the output word (the argmin of T(k)), the data-cost choice,
-    # the override count and the held status word. A group without
-    # endpoints in this layout reads none.
+    # the override count and the held status word. The framing-error count
+    # is the register that release 1.2 changes. A group without endpoints in
+    # this layout reads none.
     set named {
         decision_sum     {^u_decide\.g_candidate\[[0-9]+\]\.sum_value}
         output_word      {^u_decide\.g_word\[[0-9]+\]\.half}
         data_cost_choice {^u_decide\.cost_choice_[34]}
         override_count   {^u_decide\.override_count}
         status_word      {^u_cdc\.status_(held|copy)}
+        error_count      {^u_stream_in\.errors\[}
     }
     array unset named_worst
     array unset named_count

@@ -53,12 +53,23 @@ set units {
 
 # With PICTURE_NEW, a file of cell names, the picture shows an ECO: those
 # cells take u_norm's group and colour, and u_norm's registers are left out.
+# PICTURE_NEW_NETS, a file of net names, adds the ECO's wiring to the group.
 set new_cells {}
+set new_nets  {}
 if {[info exists ::env(PICTURE_NEW)]} {
     set file [open $::env(PICTURE_NEW)]
     set new_cells [split [string trim [read $file]] \n]
     close $file
-    set units [lreplace $units 8 11 3 {} #ff00ff "release 1.1 cells"]
+    set title "release 1.1 cells"
+    if {[info exists ::env(PICTURE_NEW_TITLE)]} {
+        set title $::env(PICTURE_NEW_TITLE)
+    }
+    set units [lreplace $units 8 11 3 {} #ff00ff $title]
+}
+if {[info exists ::env(PICTURE_NEW_NETS)]} {
+    set file [open $::env(PICTURE_NEW_NETS)]
+    set new_nets [split [string trim [read $file]] \n]
+    close $file
 }
 set trunk_group 1
 set trunk_color #ffff00
@@ -215,6 +226,9 @@ proc draw {} {
             gui::highlight_inst $name $group
         }
     }
+    foreach name $::new_nets {
+        gui::highlight_net $name 3
+    }
     foreach {group nets cells} [list $::tree_group $::tree_nets $::tree_cells $::trunk_group $::trunk_nets $::trunk_cells] {
         foreach name $nets {
             gui::highlight_net $name $group
@@ -260,6 +274,16 @@ proc draw {} {
         -width 640 $::env(PICTURE_PNG)
     if {![file exists $::env(PICTURE_PNG)]} {
         error "picture: no image written to $::env(PICTURE_PNG)"
+    }
+
+    # PICTURE_DETAIL_PNG with PICTURE_DETAIL_AREA (x0 y0 x1 y1 in um) adds a
+    # close view of one area, such as the cells of a small ECO.
+    if {[info exists ::env(PICTURE_DETAIL_PNG)]} {
+        file delete $::env(PICTURE_DETAIL_PNG)
+        save_image -area $::env(PICTURE_DETAIL_AREA) -width 640 $::env(PICTURE_DETAIL_PNG)
+        if {![file exists $::env(PICTURE_DETAIL_PNG)]} {
+            error "picture: no image written to $::env(PICTURE_DETAIL_PNG)"
+        }
     }
 }
 

@@ -170,29 +170,29 @@ figure = "nets_rerouted"
 max    = 3000
 
 # ---------------------------------------------------------------------------
-# Committed hand-off views of release 1.1
+# Committed hand-off views of release 1.1, kept beside those of 1.0
 # ---------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "handoff/mvr.lef"
+committed = "handoff/release_1.1/mvr.lef"
 built     = "build/mvr_eco/handoff/mvr.lef"
 
 [[rebuilt]]
-committed = "handoff/mvr.sdc"
+committed = "handoff/release_1.1/mvr.sdc"
 built     = "build/mvr_eco/handoff/mvr.sdc"
 
 [[rebuilt]]
-committed = "handoff/mvr_pins.txt"
+committed = "handoff/release_1.1/mvr_pins.txt"
 built     = "build/mvr_eco/handoff/mvr_pins.txt"
 
 [[rebuilt]]
-committed = "handoff/mvr_ss.lib"
+committed = "handoff/release_1.1/mvr_ss.lib"
 built     = "build/mvr_eco/handoff/mvr_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/mvr_ff.lib"
+committed = "handoff/release_1.1/mvr_ff.lib"
 built     = "build/mvr_eco/handoff/mvr_ff.lib"
 
 [[rebuilt]]
-committed = "handoff/mvr_spares.txt"
+committed = "handoff/release_1.1/mvr_spares.txt"
 built     = "build/mvr_eco/handoff/mvr_spares.txt"
