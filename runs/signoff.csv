@@ -29,3 +29,19 @@ mvr-eco,setup_slack_ns,0.025864
 mvr-eco,synth_cells,45543
 mvr-eco,timed_endpoints,37918
 mvr-eco,wire_length_um,518793
+mvr-metal,bench_overrides_lambda_0,0
+mvr-metal,bench_overrides_lambda_255,215
+mvr-metal,bench_tile_cycles,3328
+mvr-metal,cell_area_um2,8309.16
+mvr-metal,core_area_um2,28796.2
+mvr-metal,die_area_um2,30311.4
+mvr-metal,excepted_endpoints,1232
+mvr-metal,exceptions,20
+mvr-metal,hold_slack_ns,0.006805
+mvr-metal,max_delays_ns,5.889
+mvr-metal,period_ns,0.889
+mvr-metal,power_mw,93.3275
+mvr-metal,setup_slack_ns,0.025744
+mvr-metal,synth_cells,45917
+mvr-metal,timed_endpoints,37918
+mvr-metal,wire_length_um,518935
