@@ -322,7 +322,29 @@ goals of ``signoff/mvr_metal.toml``.
        reach 254, then 254 plus 2, 255 plus 1 and 255 plus 2.
      - ``test=malformed``, with STATUS checked exactly at each step
 
-No test of this table has run yet, so the outcome of each is open: the
-extended ``test=malformed`` for M5, the ECO stage's log and the spare-cell
-table for M4, the route stage's comparison for M2, and metal sign-off
-``equiv``, ``rtl`` and ``frozen`` with the goals for M1 to M3.
+Each test of the table passed on the release 1.2 layout, in metal sign-off
+runs 30 and 31 and in the ECO stage that built the layout
+(``runs/012_release_1.2.rst``).
+
+- M1: ``equiv`` proved the next state of all 8,863 registers of the ECO
+  netlist equal to the 1.2 synthesis, and ``rtl`` proved the count's
+  registers equal to the 1.2 RTL. The 157 registers that ``rtl`` left to
+  random cycles lie outside the count (``u_belief`` among them).
+- M2: the route stage's comparison with release 1.1 found the 23 nets of
+  the change and no other net changed (``build/mvr_metal/metal_wiring.rpt``),
+  and ``frozen`` counted 23 nets rerouted against the bound of 23.
+- M3: ``frozen`` found 0 changes on each of V4 to V9 and M5 to M9, and the
+  stage's comparison lists M1 to M4 and V1 to V3 as the only layers
+  changed.
+- M4: the stage's log lists the 11 spares on which it cleared dont_touch,
+  the stage found no other cell whose flag changed, and
+  ``handoff/mvr_spares.txt`` marks those 11 with the use 1.2.
+- M5: the extended ``test=malformed`` passed in sign-off's ``bench``. It
+  read STATUS with 6 framing errors, 254 after 125 more beats, 255 after
+  the double increment at 254, 255 after a single and a double increment
+  at 255, and 255 after two more good tiles among further framing errors,
+  each equal to the model's value.
+
+The route stage's comparison was also seen to fail once on a bad input,
+one other net's M3 wire lengthened by 45 nm, and the router was seen to
+refuse to disconnect a pin of a dont_touch spare.

@@ -17,30 +17,40 @@ supply pins are M8 straps. Ports, streams, registers and resets are
 specified in ``doc/interface.rst``, and the function in
 ``doc/specification.rst``.
 
-Release 1.1 is the current release. It is an ECO on the routed layout of
-release 1.0 that adds the override count, read in register OVERRIDES
-(section 8), and 440 spare cells (section 9). The outline, the pins, the pin
-order and the abstract are those of release 1.0. The new cells take sites
-that fillers held in release 1.0, so the GDS, the netlist, the parasitics
-and the timing models change (``doc/specification.rst``, section 10.1).
+Release 1.2 is the current release. It makes the framing-error count in
+STATUS saturate at 255 instead of wrapping (section 8), and is a metal-only
+ECO on the routed layout of release 1.1 that uses 11 of its spare cells
+(section 9). No cell is added, removed, moved or resized, and only the
+wiring of M1 to M4 and V1 to V3 changes, so the GDS, the netlist, the
+parasitics and the timing models change and every other view stays
+(``doc/specification.rst``, section 10.2). Release 1.1 added the override
+count, read in register OVERRIDES (section 8), and 440 spare cells, as an
+ECO on the routed layout of release 1.0 (section 10.1 of the
+specification). The outline, the pins, the pin order and the abstract of
+all three releases are the same.
 
-The figures of release 1.1 come from sign-off run 27 of the ECO layout,
-which ended in SIGNOFF PASS and recorded them, and from the project's
-checks on the same layout. The release run on that layout, sign-off run 28,
-ended in SIGNOFF PASS with nothing open and gave the same figures. A figure
-that still comes from release 1.0 names its sign-off run 21, which ended in
-SIGNOFF PASS on the layout that the flow rebuilds from release 1.0. The
-notes of release 1.0 are this file at commit ``6363b29``.
+The figures of release 1.2 come from sign-off run 31 of the metal-only
+layout, which ended in SIGNOFF PASS and recorded them, and from the
+project's checks on the same layout, which read the parasitics of run 30.
+Runs 30 and 31 gave the same figures. The release run on that layout,
+sign-off run 32, ended in SIGNOFF PASS with nothing open and the same
+figures. A figure that still comes from release 1.1
+or 1.0 names its sign-off run (27 for release 1.1, 21 for release 1.0).
+The notes of release 1.1 are this file at commit ``fdf5cd1``, written after
+the release commit ``71f9da9``, and those of release 1.0 are this file at
+commit ``6363b29``.
 
 1. Views
 ========
 
-The views of release 1.1 in the following table are written by ``make
-eco-handoff`` into ``build/mvr_eco/handoff/``. Those marked as committed
-are also kept in ``handoff/`` (``make eco-handoff-commit``), so that the
-top can be planned from a checkout without a rebuild. The committed views
-of release 1.0 stay in ``handoff/release_1.0/``, and ``make handoff``
-still writes every view of release 1.0 into ``build/mvr/handoff/``.
+The views of release 1.2 in the following table are written by ``make
+metal-handoff`` into ``build/mvr_metal/handoff/``. Those marked as
+committed are also kept in ``handoff/`` (``make metal-handoff-commit``), so
+that the top can be planned from a checkout without a rebuild. The
+committed views of release 1.1 are kept in ``handoff/release_1.1/`` and
+those of release 1.0 in ``handoff/release_1.0/``. ``make eco-handoff`` and
+``make handoff`` still write every view of those releases into
+``build/mvr_eco/handoff/`` and ``build/mvr/handoff/``.
 
 ================  ====================  ===========  ==========================================
 View              File                  Committed    Use at the top
@@ -54,7 +64,7 @@ Constraints       ``mvr.sdc``           yes          block constraints, function
 Netlist           ``mvr.v``             no           flat timing and gate-level simulation
 Parasitics        ``mvr_ss.spef``,      no           flat timing with the netlist
                   ``mvr_ff.spef``
-Spare cells       ``mvr_spares.txt``    yes          place of every spare cell (section 9)
+Spare cells       ``mvr_spares.txt``    yes          place and use of each spare (section 9)
 ================  ====================  ===========  ==========================================
 
 The Liberty views are extracted timing models of the routed block, each
@@ -72,33 +82,41 @@ the routed tree. Every port budget counts from the mean clock arrival at
 the block's registers, which the file expresses as a ``-reference_pin`` at
 a register whose arrival is nearest that mean.
 
-The following table compares each committed view of release 1.1 with that
-of release 1.0, as ``cmp`` and ``diff`` read them.
+The following table compares each committed view of release 1.2 with
+those of releases 1.1 and 1.0, as ``cmp``, ``diff`` and
+``checks/liberty_arcs.py`` read them.
 
-==========================  ==========================================================
-View                        Against release 1.0
-==========================  ==========================================================
-``mvr.lef``                 equal byte for byte
-``mvr_pins.txt``            equal byte for byte
-``mvr.sdc``                 differs only in the ``-reference_pin`` of the ``clk`` port
-                            budgets
-``mvr_ss.lib``,             differ, with the arcs below
-``mvr_ff.lib``
-``mvr_spares.txt``          new in release 1.1
-==========================  ==========================================================
+==================  ================================  ==================================
+View                Against release 1.1               Against release 1.0
+==================  ================================  ==================================
+``mvr.lef``         equal byte for byte               equal byte for byte
+``mvr_pins.txt``    equal byte for byte               equal byte for byte
+``mvr.sdc``         equal byte for byte               differs only in the
+                                                      ``-reference_pin`` of the ``clk``
+                                                      port budgets
+``mvr_ss.lib``,     no table moved by more than       differ, with the arcs below
+``mvr_ff.lib``      1 ps, the largest by 0.12 ps
+``mvr_spares.txt``  gains the column ``use``          new in release 1.1
+==================  ================================  ==================================
+
+The largest move from release 1.1 is the minimum period of ``clk`` in the
+SS view, 0.12 ps longer (``doc/release_1.2.rst``, section 4). No table of
+the FF view moved by more than 0.05 ps.
 
 The ``clk`` budgets of release 1.0 name
 ``u_cost.g_source[6].g_stage[5].word[29]$_DFF_P_/CLK`` and those of release
 1.1 name ``g_lane[1].u_lane.g_pair[0].value[6]$_DFF_P_/CLK``, because
-another register is nearest the mean arrival of the ECO's tree. Every delay
-value is unchanged, and the ``apb_clk`` budgets keep
-``u_apb.apply_write_allowed$_SDFF_PP0_/CLK``.
+another register is nearest the mean arrival of the ECO's tree. Release
+1.2 names the same register. Every delay value is unchanged, and the
+``apb_clk`` budgets keep ``u_apb.apply_write_allowed$_SDFF_PP0_/CLK``.
 
 The following table gives the Liberty tables that moved by more than 1 ps
-from release 1.0, 13 at SS and 14 at FF, as ``make report-liberty-arcs``
-lists them under ``make signoff`` (``build/checks_eco/liberty_arcs/ss.rpt``
-and ``ff.rpt``). Each change is the largest difference over the table's
-values, with the largest value of the 1.0 table in parentheses.
+from release 1.0 to release 1.1, 13 at SS and 14 at FF, as ``make
+report-liberty-arcs`` lists them under ``make signoff``
+(``build/checks_eco/liberty_arcs/ss.rpt`` and ``ff.rpt``). Each change is
+the largest difference over the table's values, with the largest value of
+the 1.0 table in parentheses. Release 1.2 moved no table by more than
+0.12 ps from release 1.1.
 
 ==================  ===========  ===================  ===============  ==============  ==============
 Pin                 Related pin  Timing type          Table            SS (ps)         FF (ps)
@@ -131,7 +149,7 @@ its 5.0 ns period.
 
 The following table gives every signal port, generated by
 ``doc/port_table.py`` from the pin order, the abstract, the SS Liberty view
-and the hand-off SDC of release 1.1 in ``handoff/``. Buses
+and the hand-off SDC of release 1.2 in ``handoff/``. Buses
 with the same side, clock and budget share a row. The position is the pin
 centre in um along its edge, measured from the south for the west and east
 edges. The delay is the SDC's input or output delay, max over min, where
@@ -142,10 +160,11 @@ SDC's 10 fF load.
 
 .. include:: ports.rst
 
-Against the table of release 1.0, only capacitances and one slew changed,
-on nine rows, by at most 0.07 fF (the upper end of ``apb_pwdata``) and
-0.2 ps (``s_axis_tready``). Every side, layer, position, clock and delay is
-that of release 1.0.
+The views of release 1.1 give the same table. Against the table of
+release 1.0, capacitances changed on seven rows and slews on two, by at
+most 0.07 fF (the upper end of ``apb_pwdata``) and 0.2 ps
+(``s_axis_tready``). Every side, layer, position, clock and delay is that
+of release 1.0.
 
 Every input is taken to be driven by BUFx4_ASAP7_75t_R. Every signal
 port has its own buffer next to its pin, and repair never places a cell on
@@ -158,8 +177,8 @@ pins are at the die edge on M4 and M6, and ``scan_en``, ``test_mode`` and
 3. Supply and blockages
 =======================
 
-The abstract of release 1.1 is that of release 1.0, so this section holds
-for both. ``VDD`` and ``VSS`` are the block's only supply pins. Each is
+The abstract of releases 1.1 and 1.2 is that of release 1.0, so this
+section holds for all three. ``VDD`` and ``VSS`` are the block's only supply pins. Each is
 seven M8 straps, running east and west across the core from x = 2.16 to
 210.06 um, as the following table gives.
 
@@ -189,9 +208,9 @@ through V8 vias onto the M8 pins.
 
 The SDC drives every input, clocks included, from BUFx4_ASAP7_75t_R with
 no input slew, and loads every output with 10 fF. With sign-off's
-parasitics of run 27, the timer then gives the slews at the clock pins of
-the following table (``make report-paths-eco``, worst path reports in
-``build/checks_eco/paths/``). Each pin has a range, because the timer takes
+parasitics of run 30, the timer then gives the slews at the clock pins of
+the following table (``make report-paths-metal``, worst path reports in
+``build/checks_metal/paths/``). Each pin has a range, because the timer takes
 the low end of the input buffer's capacitance range on early paths and the
 high end on late paths.
 
@@ -202,8 +221,9 @@ Pin          SS (ps)       FF (ps)       Cap SS (fF)
 ``apb_clk``  19.0 to 21.2  9.9 to 10.9   2.36 to 2.96
 ===========  ============  ============  ============
 
-Against the same reports of release 1.0, the ``clk`` figures are unchanged
-and those of ``apb_clk`` rose by at most 0.2 ps and 0.06 fF.
+The same reports of release 1.1 give the same figures. Against those of
+release 1.0, the ``clk`` figures are unchanged and those of ``apb_clk`` rose
+by at most 0.2 ps and 0.06 fF.
 
 Each clock pin drives one BUFx16f_ASAP7_75t_SL. The top should deliver a
 slew of this order. For other slews the Liberty views give the insertion
@@ -215,13 +235,14 @@ clock pins.
 
 The following table gives the clock arrival at the register and memory
 clock pins from the clock pin, as the project's clock check measured it on
-sign-off's parasitics of the ECO layout (``make check-clock`` under ``make
-checks-eco``), with the mean arrival that sign-off run 27 gives. The check
-read the extraction of run 26, on the same layout, whose figures equal run
-27's. The functional and shift modes give the same figures, as they did in
-release 1.0 (run 21). The ECO keeps the trunk and every 1.0 sink of the
-tree, and adds only the leaves of its new registers
-(``doc/specification.rst``, section 10.1).
+sign-off's parasitics of the metal-only layout (``make check-clock`` under
+``make checks-metal``), with the mean arrival that sign-off run 31 gives.
+The check read the extraction of run 30, on the same layout, whose figures
+equal run 31's. The functional and shift modes give the same figures, as
+they did in releases 1.0 and 1.1. The 1.1 ECO kept the trunk and every 1.0
+sink of the tree and added only the leaves of its new registers
+(``doc/specification.rst``, section 10.1), and release 1.2 changes no
+clock net (sign-off's ``frozen`` check, ``clock_tree`` with 0 changes).
 
 ===========  =========  ======  ========  =========  ========
 Clock        Sinks      Corner  Min (ps)  Mean (ps)  Max (ps)
@@ -230,16 +251,18 @@ Clock        Sinks      Corner  Min (ps)  Mean (ps)  Max (ps)
 ``clk``      registers  FF      169.5     179.0      194.2
 ``clk``      memories   SS      215.2                251.3
 ``clk``      memories   FF      139.4                170.8
-``apb_clk``  registers  SS      52.4      53.5       54.7
+``apb_clk``  registers  SS      52.4      53.5       54.8
 ``apb_clk``  registers  FF      31.9      32.9       34.1
 ===========  =========  ======  ========  =========  ========
 
-The block's limits are 350 ps of insertion delay and 80 ps of skew. Run 27
+The block's limits are 350 ps of insertion delay and 80 ps of skew. Run 31
 gives 31.5 ps of skew at the registers, and the registers on port paths lie
 within 7.6 ps of the mean at SS. With the memories the clock check gives
-72.9 ps of skew at SS. Against release 1.0 the latest ``clk`` register at
-FF arrives 3.8 ps later, and the ``apb_clk`` arrivals are 1.5 to 4.1 ps
-later. The top balances the block against its neighbours by the mean
+72.9 ps of skew at SS, and 2.3 ps at the ``apb_clk`` registers. Against
+release 1.1 every figure is the same but the latest ``apb_clk`` register at
+SS, which arrives 0.1 ps later. Release 1.1 had moved the latest ``clk``
+register at FF 3.8 ps later than in release 1.0, and the ``apb_clk``
+arrivals 1.5 to 4.1 ps later. The top balances the block against its neighbours by the mean
 arrival, because the stream budgets of section 2 count from it. The motion
 estimator's and the frame-buffer writer's registers should therefore see
 the converter's clock 266.8 ps (SS) or 179.0 ps (FF) after the ``clk`` pin.
@@ -255,18 +278,19 @@ own domain, and its port path is bounded to one period of that domain's
 clock with no hold relation. Each reset must stay low for at least 40 ns
 (45 ``clk`` cycles and 8 ``apb_clk`` cycles) with both clocks running
 (``doc/interface.rst``, section 5.3). A shorter reset can leave a transfer
-between the clocks waiting. In release 1.1 a core reset also clears the
-override count, and an APB reset does not (section 8).
+between the clocks waiting. From release 1.1 a core reset also clears the
+override count, and from release 1.2 it also clears a framing-error count
+that has saturated. An APB reset clears neither (section 8).
 
 5. Power and IR drop
 ====================
 
 The sign-off power analysis ran at TT only, with the activity of the
 sustained workload (bench run ``test=workload``, 19,216.4 ns at 889 ps,
-mode func). The following table gives its figures from run 27. The two
+mode func). The following table gives its figures from run 31. The two
 lines of the memories' own views are the sums over the seven macros in
-sign-off's power by instance, as run 28 wrote it with the same totals
-(``build/signoff/mvr-eco/power/instances.tsv``).
+sign-off's power by instance, as run 30 wrote it with the same totals
+(``power/instances.tsv`` in its folder).
 
 ================================================  ==========
 Figure                                            Value (mW)
@@ -286,10 +310,11 @@ leakage. The memories' share is their Liberty power plus the stated 8 mW
 for each 256x256 macro and 3 mW for each smaller one, 31 mW in all. Leakage was
 computed at TT only. No SS or FF power or leakage was run.
 
-Against release 1.0 (run 21) the total rose by 0.55 mW, mostly in the
+Release 1.2 gives the total of release 1.1 within 0.001 mW. Against
+release 1.0 (run 21) the total rose by 0.55 mW, mostly in the
 combinational cells, and the leakage is unchanged.
 
-The static IR drop of run 27 was computed with ideal supplies at the seven
+The static IR drop of run 31 was computed with ideal supplies at the seven
 M8 pin straps of each rail, at 0.70 V, as the following table gives. The
 worst place is an instance with its x and y in um.
 
@@ -303,16 +328,17 @@ Rail       Drop (mV)   Drop      Limit   Worst place
 The 3% per rail is the block's share of the chip's drop, and the top's
 drop up to the M8 pins adds to it. A top that plans with the measured
 figure has 1.68% of ``VDD`` and 1.38% of ``VSS`` taken inside the block,
-as in release 1.0.
+as in releases 1.0 and 1.1.
 
 6. Scan
 =======
 
 The block has 16 scan chains, inserted and stitched in the layout flow.
 Chain ``n`` runs from ``scan_in[n]`` on the west edge to ``scan_out[n]`` on
-the east edge. The following table gives the chains of release 1.1, from
-the stitch report of the ECO layout. The project's scan shift simulation
-of the ECO netlist (``make check-scan`` under ``make checks-eco``) shifted
+the east edge. The following table gives the chains of releases 1.1 and
+1.2, from the stitch report of the 1.1 ECO layout, since release 1.2 adds
+no flop and uses no spare flop. The project's scan shift simulation of the
+1.2 netlist (``make check-scan`` under ``make checks-metal``) shifted
 through all 16 chains and passed, with the lengths and inversions of the
 table.
 
@@ -340,10 +366,11 @@ Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at
 5.0 ns (200 MHz). ``scan_en`` selects every scan input and opens every clock
 gate, and ``test_mode`` bypasses both reset synchronizers. The project's
 shift simulation holds ``rst_n`` and ``apb_rst_n`` high, and the top should
-do the same. Sign-off run 27 timed shift mode with a 2.0 ns budget on every
+do the same. Sign-off run 31 timed shift mode with a 2.0 ns budget on every
 port (``constraints/mvr_shift.sdc``), with 2.329 ns of setup slack at SS
-and 26.3 ps and 6.8 ps of hold slack at SS and FF. In release 1.0 (run 21)
-these were 2.339 ns, 27.2 ps and 9.7 ps. The hand-off Liberty views and SDC
+and 26.3 ps and 6.8 ps of hold slack at SS and FF, as run 27 did for
+release 1.1. In release 1.0 (run 21) these were 2.339 ns, 27.2 ps and
+9.7 ps. The hand-off Liberty views and SDC
 are functional, with ``scan_en`` and ``test_mode`` held at 0, so the top
 times shift from the shift constraints on the netlist and parasitics. No
 capture mode was timed.
@@ -374,8 +401,8 @@ is 0 (``doc/interface.rst``, section 3). Backpressure and input gaps stall
 the core and change only timing. Without them a tile took 3,328 cycles in
 release 1.0 (bench, run 21), within the 3,400 allowed. Release 1.1 keeps the
 latency of every output beat (``doc/specification.rst``, section 6.4), and
-its bench gives the same 3,328 cycles a tile (``test=workload``, run 27).
-In the two bench runs with input gaps and backpressure (``test=stalls``),
+its bench gives the same 3,328 cycles a tile (``test=workload``, run 27),
+as does that of release 1.2 (run 31). In the two bench runs with input gaps and backpressure (``test=stalls``),
 the longest interval between tile ends was 3,344 cycles net of its stalled
 cycles.
 
@@ -389,23 +416,41 @@ weights it holds. The APB master must be reset with ``apb_rst_n``. New
 weights written through APB apply from the next tile start
 (``doc/specification.rst``, section 5.5).
 
-8. Registers changed in release 1.1
-===================================
+8. Registers changed in releases 1.1 and 1.2
+============================================
 
-Release 1.1 adds one register, as the following table gives
-(``doc/interface.rst``, section 4.1). Every other register keeps its
-offset, content and reset value, and ID reads 0x4D565231 in both releases.
+Release 1.1 adds one register, and release 1.2 changes how one field of
+STATUS counts, as the following table gives (``doc/interface.rst``, section
+4.1). Every other register keeps its offset, content and reset value, and
+ID reads 0x4D565231 in all three releases.
 
 =======  ============  ====  ==================================================
 Offset   Name          Type  Content
 =======  ============  ====  ==================================================
-0x014    OVERRIDES     RO    override count (23:0), bits 31:24 read 0
+0x00C    STATUS        RO    tiles finished (15:0), framing errors (23:16),
+                             the errors saturating at 255 from release 1.2
+0x014    OVERRIDES     RO    override count (23:0), bits 31:24 read 0, from
+                             release 1.1
 =======  ============  ====  ==================================================
 
-The override count is the number of decisions in which the regularizer
-overrides the data-cost choice, that is, output beats whose chosen index
-differs from the candidate of lowest data cost (``doc/specification.rst``,
-section 3.6). Every output beat is one decision, and the padding rows of a
+The framing-error count counts the beats that break the framing (section
+7), at most two on one beat (``doc/specification.rst``, section 4.1).
+Firmware that reads it must allow for the following.
+
+- In releases 1.0 and 1.1 the count wraps from 255 to 0, so exactly 256
+  errors read as 0. From release 1.2 it adds each cycle's 0, 1 or 2 errors
+  and stops at 255, so a read of 255 means 255 or more errors since the
+  last core reset. Below 255 the errors between two reads are their
+  difference.
+- A core reset clears the count, also once it has saturated. An APB reset
+  does not clear it.
+- No register tells release 1.2 from release 1.1, since ID is unchanged
+  and the count differs only after 255 errors.
+
+The override count of release 1.1 is the number of decisions in which the
+regularizer overrides the data-cost choice, that is, output beats whose
+chosen index differs from the candidate of lowest data cost
+(``doc/specification.rst``, section 3.6). Every output beat is one decision, and the padding rows of a
 strip's last tile are counted too. A write to OVERRIDES is refused with
 ``apb_pslverr``, as for every read-only register. In release 1.0 the offset
 0x014 is not mapped and an access to it is refused, so firmware can tell the
@@ -439,11 +484,12 @@ Firmware that reads OVERRIDES must allow for the following
 ==============
 
 Release 1.1 places 440 spare cells for later fixes that change only metal
-and vias. They stand in 40 clusters of 11 cells, one at each point of a
-20 um grid over the core, except where the point falls on a macro or in the
-candidate channel between the two candidate memories. Every spare cell is
-an R-VT cell of the kit (``_ASAP7_75t_R``). The following table gives the
-masters, counted from ``handoff/mvr_spares.txt``.
+and vias, and release 1.2 uses 11 of them. They stand in 40 clusters of 11
+cells, one at each point of a 20 um grid over the core, except where the
+point falls on a macro or in the candidate channel between the two
+candidate memories. Every spare cell is an R-VT cell of the kit
+(``_ASAP7_75t_R``). The following table gives the masters as release 1.1
+placed them, counted from ``handoff/mvr_spares.txt``.
 
 =======================  ===========  =======
 Master                   Per cluster  In all
@@ -464,13 +510,42 @@ Every input of a cluster's cells is tied low to the cluster's own TIELOx1
 cell, the spare flop's clock, scan input and scan enable included, and
 every output is unloaded. A spare flop therefore takes no clock until a
 fix connects one. The cells are marked dont_touch, so the flow's repair
-leaves them as they are. Their outputs drive nothing, so the unknown state
-of the spare flops reaches no port in a gate-level simulation. The kit has
-no two-input multiplexer, so a fix makes one from the AO22 and one of the
-cluster's inverters on the select.
+leaves them as they are. Release 1.2 cleared the flag on the 11 cells that
+it connected. The outputs of the others drive nothing, so the unknown
+state of the spare flops reaches no port in a gate-level simulation. The
+kit has no two-input multiplexer, so a fix makes one from the AO22 and one
+of the cluster's inverters on the select.
+
+Release 1.2 used eight gates of cluster 32 and three of cluster 33, the
+two clusters nearest the framing-error count in the northwest corner
+(``doc/release_1.2.rst``, section 2.2). The following table gives the
+spare cells left by master and cluster. Every other cluster is complete.
+
+=======================  ================  ==========  ==========  =======
+Master                   Each other        Cluster 32  Cluster 33  Left in
+                         cluster (38)                              all
+=======================  ================  ==========  ==========  =======
+NAND2x1_ASAP7_75t_R      2                 0           0           76
+INVx1_ASAP7_75t_R        2                 0           2           78
+NOR2x1_ASAP7_75t_R       1                 0           0           38
+BUFx2_ASAP7_75t_R        1                 1           1           40
+AOI21x1_ASAP7_75t_R      1                 0           1           39
+OAI21x1_ASAP7_75t_R      1                 0           1           39
+AO22x1_ASAP7_75t_R       1                 0           1           39
+SDFHx1_ASAP7_75t_R       1                 1           1           40
+TIELOx1_ASAP7_75t_R      1                 1           1           40
+All                      11                3           8           429
+=======================  ================  ==========  ==========  =======
+
+The tie cells of clusters 32 and 33 stay, with 7 and 17 spare inputs still
+on them. A fix near the count has the buffer and the flop of cluster 32
+left, and the inverters, buffer, AOI21, OAI21, AO22 and flop of cluster 33.
+The nearest complete cluster is 34, about 41 um east of cluster 32.
 
 ``handoff/mvr_spares.txt`` gives the cluster, name, master, lower-left
-corner (x and y in um) and orientation of every spare cell. The following
+corner (x and y in um), orientation and use of every spare cell. The use
+reads 1.2 for the 11 cells that release 1.2 connected and ``free`` for the
+others. The following
 table gives the clusters by row of the grid, numbered from the southwest,
 with the place of each cluster's tie cell (``spare_N_tie``). The lower-left
 corners of a cluster's other cells lie within 7.2 um of its tie cell's in x
@@ -494,7 +569,10 @@ layers. It disconnects each input that it uses from the cluster's tie net,
 routes it to its new driver and connects the cell's output to the new
 loads. A spare flop also needs its clock pin moved from the tie net to a
 nearby leaf net of the clock tree. Inputs that the fix leaves unused stay
-on the tie net.
+on the tie net. Release 1.2 is such a fix. Its route stage keeps the wiring
+of every other net, adds a branch to each net that it taps, and trims the
+wire of each input taken off a tie net (``doc/release_1.2.rst``, section
+2.4).
 
 10. Estimates and unchecked items
 =================================
@@ -516,12 +594,12 @@ GDS                       the memories are empty cells, because the kit has no
                           layout for them
 DRC                       the memories taken as their LEF pins, on 66 of the die's
                           330 windows, with 34,078 markers in 14 rules that stock
-                          blocks break too left unjudged (run 27)
+                          blocks break too left unjudged (run 31)
 LVS                       the kit has no LVS deck, so metal and vias were traced to
                           the cells' and memories' pins and no device was extracted
 Antennas                  not checked, because the kit has no antenna rules
 Memory function           the project's model, in which a write replaces the whole
                           word without a mask, as a real SRAM must also do
-Spare cells               placed, tied and routed to their tie cells, and no fix
-                          that uses them has been built or timed
+Spare cells               11 connected and timed by release 1.2, the other 429
+                          placed, tied and routed to their tie cells
 ========================  ===========================================================

@@ -885,7 +885,10 @@ clusters nearest the count registers in the northwest corner. No spare flop
 is used, because its clock pin would join a leaf net of the frozen clock
 tree. The spares are dont_touch in the 1.1 database, and the router will
 not connect a pin of such a cell, so the stage clears it on the spares that
-it uses and on no other cell.
+it uses. The three 1.0 adder gates whose inputs move to the gated nets are
+dont_touch too. Each loses the flag only while its input moves and keeps it
+in the edited database, and the stage checks that no cell but the used
+spares ends without it.
 
 The 1.1 route stage is not reused, because its rule repair moves held nets
 and it routes a tapped net again whole. Release 1.2 has its own route

@@ -45,7 +45,11 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 26     ECO sign-off  45,543      +25.9     0          +6.8      0         0      8,309.2     ``011_release_1.1.rst``
 27     ECO sign-off  45,543      +25.9     0          +6.8      0         0      8,309.2     ``011_release_1.1.rst``
 28     ECO sign-off  45,543      +25.9     0          +6.8      0         0      8,309.2     ``011_release_1.1.rst``
-29     both levels   45,543      +25.9     0          +6.8        0         0      8,309.2     ``011_release_1.1.rst``
+29     both levels   45,543      +25.9     0          +6.8      0         0      8,309.2     ``011_release_1.1.rst``
+30     1.2 sign-off  45,917      +25.7     0          +6.8      0         0      8,309.2     ``012_release_1.2.rst``
+31     1.2 sign-off  45,917      +25.7     0          +6.8      0         0      8,309.2     ``012_release_1.2.rst``
+32     1.2 sign-off  45,917      +25.7     0          +6.8      0         0      8,309.2     ``012_release_1.2.rst``
+33     all levels    45,917      +25.7     0          +6.8      0         0      8,309.2     ``012_release_1.2.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 
 Hold before the clock tree is shown for reference only, since the tree and
@@ -63,7 +67,14 @@ the release run, and run 23 was ``make signoff`` from a fresh clone. Runs
 fixed, 27 recorded the ``mvr-eco`` figures, 28 was the release run, and 29
 was ``make signoff`` from a fresh clone, which signs off both releases (its
 row gives the 1.1 figures). Run 24's checks read two builds of the ECO
-layout, so its figures are only indicative. The cell counts of runs 10 to 13 are
+layout, so its figures are only indicative. Runs 30 to 33 are sign-off runs
+of release 1.2, the metal-only ECO on the 1.1 layout
+(``signoff/mvr_metal.toml``): 30 failed only its record check, 31 recorded
+the ``mvr-metal`` figures, 32 was the release run, and 33 was ``make
+signoff`` from a fresh clone, which signs off all three releases (its row
+gives the 1.2 figures). Their cell count is that of the 1.2 RTL's
+synthesis, which serves the equivalence check, while the layout keeps the
+1.1 netlist with 11 spare cells connected, so the area is that of 1.1. The cell counts of runs 10 to 13 are
 those of synthesis as the sign-off command counts them.
 
 2. Size
