@@ -16,6 +16,7 @@ include tools/tools.mk
 include tb/bench.mk
 include tools/fourstate.mk
 include eco/source.mk
+include flow/fast.mk
 
 DESIGN    := mvr
 BUILD     := build/$(DESIGN)
@@ -141,7 +142,8 @@ SIGNOFF_BUILD := build/signoff/$(DESIGN)
 # The clock check and the path report read the parasitics of the sign-off
 # run, so that they measure on its extraction. Release 1.0 is signed off as
 # released, then release 1.1, the ECO on it, with the same checks on its
-# layout, and release 1.2 on 1.1.
+# layout, and release 1.2 on 1.1. The 1.2 GHz grade follows, built again
+# from its RTL in build/mvr_fast (flow/fast.mk).
 ECO_SIGNOFF_BUILD := build/signoff/mvr-eco
 
 ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
@@ -153,7 +155,7 @@ ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 checks-eco report-paths-eco checks-metal report-paths-metal
 
-signoff: signoff-1.0 signoff-1.1 signoff-1.2
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0
 
 signoff-1.0: handoff picture-final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS)
@@ -207,7 +209,7 @@ report-paths-metal:
 ci-sim:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-ci --only lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-sim ci-sim-eco ci-sim-metal ci-flow equiv early
+CI_STEPS := ci-sim ci-sim-eco ci-sim-metal ci-sim-fast ci-flow equiv early ci-flow-fast fast-equiv fast-early
 
 # Every step runs, and the last line counts them.
 ci:

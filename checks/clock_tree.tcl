@@ -269,8 +269,15 @@ set insertion_limit 350.0
 set skew_limit       80.0
 set failed           0
 set checks           0
-puts [format "%-8s %-10s %-6s %-6s %6s %8s %8s %8s  %s" \
-    clock sinks mode corner count min_ps max_ps skew_ps verdict]
+
+# A grade that must be a drop-in for an earlier release holds the mean
+# arrival at the clk registers to that release's, within the tolerance.
+if {![info exists clock_mean_reference]} {
+    set clock_mean_reference {}
+}
+
+puts [format "%-8s %-10s %-6s %-6s %6s %8s %8s %8s %8s  %s" \
+    clock sinks mode corner count min_ps mean_ps max_ps skew_ps verdict]
 foreach clock $clocks {
     foreach mode $modes {
         foreach corner $corners {
@@ -294,13 +301,14 @@ foreach clock $clocks {
                 incr checks
                 set count [llength $groups($clock,$group)]
                 if {[llength $times($group)] == 0} {
-                    puts [format "%-8s %-10s %-6s %-6s %6d %8s %8s %8s  %s" \
-                        $clock $group $mode $corner $count - - - "FAIL (no arrival)"]
+                    puts [format "%-8s %-10s %-6s %-6s %6d %8s %8s %8s %8s  %s" \
+                        $clock $group $mode $corner $count - - - - "FAIL (no arrival)"]
                     incr failed
                     continue
                 }
                 set low  [tcl::mathfunc::min {*}$times($group)]
                 set high [tcl::mathfunc::max {*}$times($group)]
+                set mean [expr {[tcl::mathop::+ {*}$times($group)] / [llength $times($group)]}]
                 # Memories are judged against the registers too, since their
                 # pins are sinks of the same tree.
                 set skew [expr {$group eq "memories" ? [tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all] : $high - $low}]
@@ -308,10 +316,16 @@ foreach clock $clocks {
                 if {$high > $insertion_limit} { lappend faults "insertion over $insertion_limit" }
                 if {$skew > $skew_limit}      { lappend faults "skew over $skew_limit" }
                 if {[llength $times($group)] < $count} { lappend faults "[expr {$count - [llength $times($group)]}] without arrival" }
+                if {$clock eq "clk" && $group eq "registers" && [dict exists $clock_mean_reference $corner]} {
+                    set reference [dict get $clock_mean_reference $corner]
+                    if {abs($mean - $reference) > $clock_mean_tolerance} {
+                        lappend faults [format "mean %.1f ps from %.1f" [expr {$mean - $reference}] $reference]
+                    }
+                }
                 set verdict [expr {[llength $faults] ? "FAIL ([join $faults {, }])" : "pass"}]
                 if {[llength $faults]} { incr failed }
-                puts [format "%-8s %-10s %-6s %-6s %6d %8.1f %8.1f %8.1f  %s" \
-                    $clock $group $mode $corner $count $low $high $skew $verdict]
+                puts [format "%-8s %-10s %-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f  %s" \
+                    $clock $group $mode $corner $count $low $mean $high $skew $verdict]
             }
             if {[llength $missing] > 0} {
                 puts "note: $clock $scene has no arrival at [lrange $missing 0 4]"

@@ -13,7 +13,10 @@ set sides   $::env(CHECK_SIDES)
 set count   [expr {[info exists ::env(CHECK_PATH_COUNT)] ? $::env(CHECK_PATH_COUNT) : 20}]
 set out_dir $::env(FLOW_BUILD)
 
-foreach file [list $layout $spef constraints/mvr_$mode.sdc] {
+# A placed layout has no wires, and its nets are then estimated.
+set placed [expr {$spef eq "placement"}]
+
+foreach file [concat $layout [expr {$placed ? {} : $spef}] constraints/mvr_$mode.sdc] {
     if {![file readable $file]} { error "cannot read $file" }
 }
 
@@ -47,18 +50,28 @@ if {[file extension $layout] eq ".odb"} {
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
-# The port budgets count from the tree's mean arrival, which needs the
-# parasitics before the constraints. The file is read again afterwards,
-# because the loads set by the constraints do not reach the nets' models
-# reduced before them.
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc constraints/mvr_$mode.sdc
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-read_spef $spef
+if {$placed} {
+    # Before the tree the clocks are ideal, as in the placement stage.
+    read_sdc constraints/mvr_$mode.sdc
+    source $platform/setRC.tcl
+    set_operating_conditions -analysis_type on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    estimate_parasitics -placement
+} else {
+    # The port budgets count from the tree's mean arrival, which needs the
+    # parasitics before the constraints. The file is read again afterwards,
+    # because the loads set by the constraints do not reach the nets' models
+    # reduced before them.
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc constraints/mvr_$mode.sdc
+    set_propagated_clock [all_clocks]
+    set_operating_conditions -analysis_type on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    read_spef $spef
+}
 
 # ----------------------------------------------------------------------------
 # Classes

@@ -83,11 +83,19 @@ if {$cells == 0 || $core_area <= 0} {
     incr failed
 } else {
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    set verdict [expr {abs($utilization - $target) <= $tolerance ? "pass" : "FAIL"}]
+    if {[info exists utilization_ceiling]} {
+        # The grade keeps the outline of release 1.2 and has a ceiling instead.
+        set ceiling [expr {100.0 * $utilization_ceiling}]
+        set verdict [expr {$utilization <= $ceiling ? "pass" : "FAIL"}]
+        set bound [format "ceiling %.1f%%" $ceiling]
+    } else {
+        set verdict [expr {abs($utilization - $target) <= $tolerance ? "pass" : "FAIL"}]
+        set bound [format "target %.1f%% within %.1f points" $target $tolerance]
+    }
     if {$verdict ne "pass"} {
         incr failed
     }
-    puts [format "utilization  %.2f%%, target %.1f%% within %.1f points  %s" $utilization $target $tolerance $verdict]
+    puts [format "utilization  %.2f%%, %s  %s" $utilization $bound $verdict]
 }
 
 if {$failed > 0} {

@@ -6,7 +6,14 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period  889 [get_ports clk]
+# The core clock period is 889 ps, and 833 ps in the 1.2 GHz grade, whose
+# flow and sign-off set MVR_CLK_PERIOD.
+set clk_period 889
+if {[info exists ::env(MVR_CLK_PERIOD)]} {
+    set clk_period $::env(MVR_CLK_PERIOD)
+}
+
+create_clock -name clk     -period $clk_period [get_ports clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -81,12 +88,12 @@ set_output_delay {*}$apb  -min   0 [get_ports {scan_out[15]}]
 
 # Status crosses as a held word behind a synchronized toggle. The bound of one
 # clk period keeps the word settled before its request is seen.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # The clocks are asynchronous, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # Weights cross the same way in the other direction, with the same bound.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
@@ -104,7 +111,7 @@ set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
 
 # The core reset asserts asynchronously and releases through its synchronizer,
 # so its port path is bounded to one clk period instead of a budget.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous assertion has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 

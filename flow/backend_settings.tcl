@@ -156,3 +156,12 @@ proc report_sinks {file title} {
     }
     close $out
 }
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# The 1.2 GHz grade's own values, over those above
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}

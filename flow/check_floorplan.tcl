@@ -56,10 +56,17 @@ foreach inst $macros {
 set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-report "start utilization" \
-    [expr {$start_utilization == 0.54 && abs($utilization - $start_utilization) <= $utilization_slack}] \
-    [format "%.4f (target 0.54 +- %.2f; cells %.1f um2, macros %.1f um2, core %.2f x %.2f um)" \
-        $utilization $utilization_slack $cell_area $macro_area $core_width $core_height]
+if {[info exists utilization_ceiling]} {
+    # The grade keeps the outline of release 1.2 and has a ceiling instead.
+    report "start utilization" [expr {$utilization <= $utilization_ceiling}] \
+        [format "%.4f (ceiling %.3f; cells %.1f um2, macros %.1f um2, core %.2f x %.2f um)" \
+            $utilization $utilization_ceiling $cell_area $macro_area $core_width $core_height]
+} else {
+    report "start utilization" \
+        [expr {$start_utilization == 0.54 && abs($utilization - $start_utilization) <= $utilization_slack}] \
+        [format "%.4f (target 0.54 +- %.2f; cells %.1f um2, macros %.1f um2, core %.2f x %.2f um)" \
+            $utilization $utilization_slack $cell_area $macro_area $core_width $core_height]
+}
 
 set ratio [expr {$core_width / $core_height}]
 report "outline ratio" [expr {$core_aspect == 1.5 && abs($ratio - 1.5) <= 0.05}] [format "%.3f width over height (target 1.5 +- 0.05)" $ratio]

@@ -103,6 +103,14 @@ while {1} {
     set distance [expr {min($distance + $trunk_step, $trunk_length)}]
 }
 
+# A grade that keeps an earlier release's clock arrival at the registers
+# gets the given number of trunk buffers more, in series at the root.
+if {[info exists trunk_match_buffers]} {
+    for {set extra 0} {$extra < $trunk_match_buffers} {incr extra} {
+        lappend trunk_points [lindex $trunk_points end]
+    }
+}
+
 # The kit allows no double width on M6 and M7 (their width table jumps from
 # 0.032 to 0.16 um, and wider wires need cut classes that the router does not
 # build), so the trunk keeps the default width at twice the spacing.

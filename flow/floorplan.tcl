@@ -220,21 +220,62 @@ tapcell \
 # Pins
 # ----------------------------------------------------------------------------
 
-# The west edge takes pins only beside the candidate memories, not behind them.
-set west_low  [list [expr {$core_bottom + 1.0}] [expr {$cand_bottom - $macro_halo}]]
-set west_high [list [expr {$cand_bottom + [macro_height $cand_west] + $macro_halo}] [expr {$core_top - 1.0}]]
+if {[info exists pin_abstract]} {
+    # Each signal pin takes its layer and rectangle from the abstract of an
+    # earlier release, so that the two are alike at the top.
+    set stream [open $pin_abstract]
+    set pin    ""
+    set placed 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {USE (POWER|GROUND)} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [regexp {LAYER (\S+) ;} $line -> layer]} {
+            continue
+        } elseif {$pin ne "" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            # The shape goes in by odb, since place_pin rounds an odd width.
+            set bterm [$block findBTerm $pin]
+            if {$bterm eq "NULL"} {
+                error "floorplan: no port $pin for the pin in $pin_abstract"
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+                {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+            $bpin setPlacementStatus PLACED
+            incr placed
+            set pin ""
+        }
+    }
+    close $stream
 
-# Core clock at the southwest corner
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {$core_bottom + 0.5}]] -force_to_die_boundary
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_pins
+        }
+    }
+    if {$placed != $signal_pins} {
+        error "floorplan: $placed pins in $pin_abstract for $signal_pins signal ports"
+    }
+    puts "floorplan: $placed pins placed as in $pin_abstract"
+} else {
+    # The west edge takes pins only beside the candidate memories, not behind them.
+    set west_low  [list [expr {$core_bottom + 1.0}] [expr {$cand_bottom - $macro_halo}]]
+    set west_high [list [expr {$cand_bottom + [macro_height $cand_west] + $macro_halo}] [expr {$core_top - 1.0}]]
 
-set_io_pin_constraint -region left:[join $west_low -] -pin_names \
-    [get_ports {rst_n s_axis_*}]
-set_io_pin_constraint -region left:[join $west_high -] -pin_names \
-    [get_ports {apb_* scan_en test_mode scan_in*}]
-set_io_pin_constraint -region right:* -pin_names \
-    [get_ports {m_axis_* scan_out*}]
+    # Core clock at the southwest corner
+    place_pin -pin_name clk -layer M4 -location [list 0 [expr {$core_bottom + 0.5}]] -force_to_die_boundary
 
-place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_along
+    set_io_pin_constraint -region left:[join $west_low -] -pin_names \
+        [get_ports {rst_n s_axis_*}]
+    set_io_pin_constraint -region left:[join $west_high -] -pin_names \
+        [get_ports {apb_* scan_en test_mode scan_in*}]
+    set_io_pin_constraint -region right:* -pin_names \
+        [get_ports {m_axis_* scan_out*}]
+
+    place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_along
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers and checkpoint

@@ -152,3 +152,12 @@ proc hold_port_nets {} {
     }
     puts "hold_port_nets: $held port nets held"
 }
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# The 1.2 GHz grade's own values, over those above
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
