@@ -29,6 +29,22 @@ mvr-eco,setup_slack_ns,0.025864
 mvr-eco,synth_cells,45543
 mvr-eco,timed_endpoints,37918
 mvr-eco,wire_length_um,518793
+mvr-fast,bench_overrides_lambda_0,0
+mvr-fast,bench_overrides_lambda_255,215
+mvr-fast,bench_tile_cycles,3328
+mvr-fast,cell_area_um2,8470.98
+mvr-fast,core_area_um2,28796.2
+mvr-fast,die_area_um2,30311.4
+mvr-fast,excepted_endpoints,1228
+mvr-fast,exceptions,20
+mvr-fast,hold_slack_ns,0.009424
+mvr-fast,max_delays_ns,5.833
+mvr-fast,period_ns,0.833
+mvr-fast,power_mw,100.496
+mvr-fast,setup_slack_ns,0.025675
+mvr-fast,synth_cells,47384
+mvr-fast,timed_endpoints,37916
+mvr-fast,wire_length_um,514071
 mvr-metal,bench_overrides_lambda_0,0
 mvr-metal,bench_overrides_lambda_255,215
 mvr-metal,bench_tile_cycles,3328
