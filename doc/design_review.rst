@@ -348,3 +348,101 @@ runs 30 and 31 and in the ECO stage that built the layout
 The route stage's comparison was also seen to fail once on a bad input,
 one other net's M3 wire lengthened by 45 nm, and the router was seen to
 refuse to disconnect a pin of a dont_touch spare.
+
+5. Release 2.0 review
+=====================
+
+The plan of release 2.0, the 1.2 GHz grade built again from the 1.2 RTL at
+833 ps (specification, section 11), had five findings before its design
+work. The following table lists them in the same form. Grade sign-off
+names the checks of ``signoff/mvr_fast.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The plan scaled the stream delays with the period (333 ps in,
+       417 ps out). The neighbours' delays and the wire across the
+       converter do not shrink with the clock, so at the top the output
+       path would have 416 + 445 = 861 ps in an 833 ps period and the input
+       path 355 + 500 = 855 ps. The plan also gave the ports' change the
+       wrong sign.
+     - high
+     - The grade keeps 355 ps in and 445 ps out, and the port class
+       (+25.9 ps at 889 ps in 1.2, about -30 ps at 833 ps on the 1.2
+       layout) is counted with the worst classes.
+     - grade sign-off ``sdc`` and ``slack`` against the locked grade
+       limits
+   * - G2
+     - The cost unit's internal stage, the broadcast into the lane pair
+       sums and the lanes from those flops come to about -26, -30 and
+       -25 ps at 833 ps on the 1.2 layout, in a row. Skewing the pair-sum
+       flops by X gives -30.3 + X and -25.1 - X, at best -27.7 ps each.
+     - medium
+     - The three are budgeted together. A stage off the recurrence, with
+       the read lead, the delay-line taps and the next-tile guard moved
+       one cycle earlier together, and SLVT on those classes, are the
+       levers, each taken only where a placed path report of the grade
+       shows the need (specification 11.2).
+     - placed slack of the three classes at SS in the grade's first placed
+       run, and the stalled runs of the locked bench at 833 ps
+   * - G3
+     - The floorplan check's 54% +- 1 point would fail a grade that adds
+       registers. The 1.2 synthesis is at 53.80%, so 346 um2 remain before
+       55%.
+     - medium
+     - The grade keeps the 1.2 outline and has its own utilization
+       ceiling, derived from the global route's capacity margin
+       (specification 11.4), in the project's floorplan check.
+     - the grade's floorplan check in CI, seen to fail once on a bad
+       input
+   * - G4
+     - Sign-off adds ``+period_ns`` from the first clock of
+       ``design.json``, and a copy's ``design.json`` would keep 0.889 ns,
+       so bench, gate simulation, reset sweeps and power would run at the
+       old clock, and a new RTL file would be missing from the list.
+     - medium
+     - The build writes the copy's ``design.json`` with ``clk`` at
+       0.833 ns and every RTL file of the copy (``flow/fast_design.py``).
+     - the period of the bench and power runs in the grade's sign-off
+       report
+   * - G5
+     - Pins, pin order and outline cannot see a new clock tree. The
+       integration notes tell the top to clock the neighbours at the
+       block's mean arrival (266.8 ps at SS, 179.0 ps at FF), so a grade
+       at 250 ps would cost every input path at the top 16.8 ps of setup
+       and the output stream 14 ps of hold.
+     - medium
+     - The grade's mean arrival at the registers at SS and FF within 5 ps
+       of 1.2's, held by the project's clock check.
+     - ``make check-clock`` on the grade's final layout with sign-off's
+       parasitics (``make checks-fast``)
+
+Each test of the table passed on the release 2.0 layout, in grade sign-off
+runs 37 and 38 and the project's checks on the layout of run 36, whose
+figures equal run 37's (``runs/013_release_2.0.rst``).
+
+- G1: ``sdc`` held the input and output delays of every port to the
+  locked grade limits (355 ps and 445 ps on the streams, 2.0 ns on APB)
+  at all three corners, with ``clk`` at 0.833 ns, and ``slack`` passed,
+  the port class at SS with +38.4 ps (+25.9 ps in 1.2 at 889 ps).
+- G2: the first placed run of the grade (run 34) gave +38.9, +30.9 and
+  +31.8 ps to the three classes at SS, and no class failed, so no stage
+  was added. The stalled runs of the locked bench passed at 833 ps in
+  sign-off's ``bench``.
+- G3: the grade's floorplan check passed at 54.38% against the ceiling of
+  55.0%, and failed on a copy of the settings with a ceiling of 54.0%.
+- G4: sign-off's ``bench`` read ``clk`` period_ns 0.833 and found that the
+  runs applied 0.833 ns, and ``power`` found the workload running ``clk``
+  at 0.833 ns.
+- G5: ``make check-clock`` read a mean arrival of 269.3 ps at SS and
+  181.8 ps at FF on the registers, 2.5 and 2.8 ps after release 1.2's, on
+  the parasitics of run 36. The first layout (run 35) read 254.0 and
+  171.1 ps, 12.8 and 7.9 ps early, and the trunk buffer at the root
+  followed.

@@ -17,7 +17,9 @@ supply pins are M8 straps. Ports, streams, registers and resets are
 specified in ``doc/interface.rst``, and the function in
 ``doc/specification.rst``.
 
-Release 1.2 is the current release. It makes the framing-error count in
+Release 1.2 is the current release at 1.125 GHz, and release 2.0 its
+grade at 1.2 GHz (833 ps), built again from the same RTL with the same
+outline, pins and abstract (section 11). Release 1.2 makes the framing-error count in
 STATUS saturate at 255 instead of wrapping (section 8), and is a metal-only
 ECO on the routed layout of release 1.1 that uses 11 of its spare cells
 (section 9). No cell is added, removed, moved or resized, and only the
@@ -603,3 +605,70 @@ Memory function           the project's model, in which a write replaces the who
 Spare cells               11 connected and timed by release 1.2, the other 429
                           placed, tied and routed to their tie cells
 ========================  ===========================================================
+
+11. The 1.2 GHz grade (release 2.0)
+===================================
+
+Release 2.0 is a second grade of the block for SoCs that run ``clk`` at
+1.2 GHz (833 ps at SS). It is built again from the 1.2 RTL and is a
+drop-in for release 1.2: the top changes nothing but the views it reads,
+which stand in ``handoff/release_2.0/``. The release note is
+``doc/release_2.0.rst``.
+
+11.1 What equals release 1.2
+----------------------------
+
+The following table lists what the top sees of the grade against release
+1.2.
+
+==============================  ===============================================================
+Item                            Grade against release 1.2
+==============================  ===============================================================
+Outline                         equal, 212.22 x 142.83 um (sign-off ``frozen``, ``outline``)
+Pins                            equal by shape (sign-off ``frozen``, ``pins``)
+Pin order                       equal (sign-off ``frozen``, ``pin_order``), and
+                                ``mvr_pins.txt`` equal byte for byte
+Abstract                        ``mvr.lef`` equal byte for byte, supply straps and
+                                blockages included
+Ports and registers             equal, bit for bit at the ports (``doc/interface.rst``)
+Cycles a tile                   equal, 3,328 without backpressure
+Port budgets                    equal: 355 ps in and out on ``s_axis``, 445 ps on ``m_axis``,
+                                2.0 ns on APB, counted from the mean clock arrival
+Mean clock arrival              within 5 ps at SS and FF (section 11.2)
+Hand-off constraints            equal but the ``clk`` period (833 ps), the one-period bounds
+                                of the crossings and the core reset, and the registers named
+                                by ``-reference_pin``
+==============================  ===============================================================
+
+11.2 The grade's own figures
+----------------------------
+
+The following table gives the grade's figures from sign-off run 37 and
+the project's checks on the same layout (``make checks-fast``, on the
+parasitics of run 36, whose figures equal run 37's).
+
+==========================================  ==============================
+Figure                                      Grade
+==========================================  ==============================
+``clk`` period at SS                        833 ps (1.2 GHz)
+Mean ``clk`` arrival at the registers, SS   269.3 ps (release 1.2: 266.8)
+Mean ``clk`` arrival at the registers, FF   181.8 ps (release 1.2: 179.0)
+``clk`` arrival at the registers, SS        259.8 to 284.2 ps
+``clk`` arrival at the memories, SS         225.2 to 256.9 ps
+``apb_clk`` arrival at the registers, SS    51.2 to 52.5 ps
+Power on the workload at TT                 100.5 mW, of it 57.0 mW in the memories
+Leakage at TT                               1.03 mW
+Static IR drop inside the block             1.54% on VDD, 1.48% on VSS
+SLVT share of cells                         18.95% (limit 35%)
+Starting utilization                        54.38% (ceiling 55.0%)
+==========================================  ==============================
+
+The top that moves from release 1.2 to the grade keeps the neighbours'
+clock at 266.8 ps (SS) and 179.0 ps (FF) after the ``clk`` pin. The
+grade's registers are then clocked 2.5 ps (SS) and 2.8 ps (FF) later on
+average, so its input paths gain that much setup and lose that much hold
+against the budgets of section 2, and its output paths the other way
+round. Its Liberty models are new: against release 1.2, 215 tables at SS
+and 213 at FF moved by more than 1 ps (``make report-liberty-arcs`` under
+``make signoff``), so the top is timed again with them. The power for the
+top's own IR budget is that of the table, at 1.2 GHz.

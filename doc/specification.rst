@@ -34,7 +34,9 @@ the routed 1.0 layout (section 10.1). Release 1.2 makes the framing-error
 count saturate at 255 instead of wrapping (section 4.1), and is made as a
 metal-only ECO with the spare cells of release 1.1 (section 10.2). What this
 document marks as from release 1.1 also holds for release 1.2, and whatever
-it does not mark holds for all three releases.
+it does not mark holds for all three releases. Release 2.0 is a second
+grade of release 1.2, built again from the same RTL and closed at 1.2 GHz
+(0.833 ns), and section 11 gives what differs for it.
 
 1.1 Parameters
 --------------
@@ -906,3 +908,150 @@ tree and those upper layers, with no exception. Timing repair may not size
 or buffer, so a failing path is fixed by another choice of spares or of
 routing. The abstract and pin order stay those of release 1.1 byte for
 byte, and the spare-cell table marks the cells used.
+
+11. Release 2.0, the 1.2 GHz grade
+==================================
+
+Some SoCs of the line run the converter's core clock at 1.2 GHz. Release
+2.0 is a second speed grade of ``mvr`` for them, closed at 833 ps at SS,
+0.63 V and 100 C. A field then takes 2,040 x 3,400 cycles / 1.2 GHz =
+5.8 ms of the 8.3 ms. The grade is built again from RTL (synthesis,
+placement, clock tree, routing) with the function of release 1.2, and it
+is a drop-in for release 1.2: the same outline, the same pins by shape and
+order, and the same mean clock arrival at the registers. Releases 1.0, 1.1
+and 1.2 stay as released.
+
+11.1 Targets
+------------
+
+The grade's limits are ``signoff/mvr_fast.limits.toml``. The following
+table gives what changes against release 1.2. Every other target of
+section 8 stays, the stream and APB port delays among them, because the
+neighbours' delays and the wire across the converter do not shrink with
+the clock.
+
+=====================================  ========================  ============================
+Item                                   Release 1.2               Grade
+=====================================  ========================  ============================
+``clk`` in mode ``func``               0.889 ns                  0.833 ns
+Memory power for the IR-drop analysis  8 mW and 3 mW a macro     8.6 mW and 3.2 mW a macro
+Mean clock arrival at the registers    266.8 ps SS, 179.0 ps FF  within 5 ps of release 1.2's
+Utilization                            54% +- 1 point            at most 55.0% (section 11.4)
+=====================================  ========================  ============================
+
+11.2 Stage budget
+-----------------
+
+The following table derives the logic and wire that one register-to-register
+stage may hold at SS, from the kit's scan flop (``SDFHx1``, RVT, SS,
+20 ps clock and data slew, 2.9 fF load) and the clock targets. The clock
+allowance covers the skew between launch and capture registers and the 5%
+early derate on the capture clock's own branch.
+
+======================================  ========  ========
+Item (ps)                               889 ps    833 ps
+======================================  ========  ========
+Period                                  889       833
+Setup uncertainty                       27        27
+Clock to QN, with the 5% late derate    102       102
+Setup time of D                         36        36
+Skew and capture-clock allowance        25        25
+Logic and wire, derated                 699       643
+Logic and wire, before the 5% derate    666       612
+======================================  ========  ========
+
+Every stage loses 53 ps of logic. On the 1.2 layout nine path classes had
+less than 56 ps of setup slack, and the cost unit's internal stage, the
+broadcast into the lane pair sums and the lanes from those flops would miss
+by 25 to 30 ps in a row. Synthesis at 833 ps maps each of them for the
+smaller budget. The grade's first placed layout (run 34) gives these
+classes +38.9, +30.9 and +31.8 ps of setup slack at SS with ideal clocks,
+no worse than release 1.0's placed layout at 889 ps (+40.5 ps overall), so
+no stage takes another register. A stage off the recurrence (the data
+costs, penalties and stored messages summed a cycle earlier, with the
+memory read lead, the delay-line taps and the next-tile guard moved one
+cycle earlier together) stays the next lever, should a later change need
+it.
+
+11.3 Sources and flow
+---------------------
+
+The grade's sources are a copy of the 1.2 sources in ``build/mvr_fast/src``,
+made by applying the 1.1 and 1.2 patches in order and then any patch in
+``fast/``. The grade needs none, so its RTL is that of release 1.2. The
+build writes the copy's ``design.json`` with ``clk`` at 0.833 ns and every
+RTL file of the copy, so that the bench, the gate-level simulation and the
+power run use the grade's period. The locked bench runs unchanged on the
+copy.
+
+The flow is that of release 1.0, run in the grade's own build folder by
+``flow/fast.mk`` at a pinned 8 threads, with ``flow/fast_settings.tcl``
+over the settings. The constraints are those of release 1.2 in the same
+files. ``constraints/mvr_func.sdc`` takes the ``clk`` period from
+``MVR_CLK_PERIOD`` (833) where the grade's flow and sign-off set it, and
+889 ps otherwise, and the one-period bounds of the crossings and the core
+reset follow it. The floorplan is that of release 1.2 (macros, candidate
+channel, rows), since no path class shows a placement cause. The pins are
+not placed again: each takes its layer and rectangle from the 1.2
+abstract (``handoff/mvr.lef``).
+
+11.4 Utilization ceiling
+------------------------
+
+The grade's synthesis gives 6,904.3 um2 of cells against 8,756.1 um2 of
+macros on the 1.2 core of 207.90 x 138.51 um, a starting utilization of
+54.38%. The ceiling comes from the capacity margin of the global route on
+the grade's clock-tree database. The route stage takes 0.20 of every
+layer's tracks away. ``make fast-route-headroom`` repeats the global route
+(``flow/route_headroom.tcl``), one session for each share, with a larger
+share taken away. The following table gives its result on the layout of
+run 36.
+
+============  ===========================
+Share         Gcell edges over capacity
+============  ===========================
+0.20          0 (the route stage)
+0.21          0
+0.22          0
+0.23          8
+0.24          8
+0.25          10
+0.26          9
+============  ===========================
+
+The worst edge's demand therefore lies near 0.78 of its tracks, against
+the 0.80 that the route stage offers, a margin of 2.6%. The demand grows
+with the standard-cell area, while the macros add none, so the cells may
+grow by 2.6% to 7,081 um2 before the route stage overflows. That is a
+utilization of (7,081 + 8,756.1) / 28,796.2 = 55.0%, the grade's ceiling.
+The floorplan check in CI (``flow/check_floorplan.tcl``) and the
+utilization check (``checks/utilization.tcl``) hold the synthesized design
+to it. The counts above 0.22 need not rise with the share, because each
+global route finds its own detours, so the first overflow gives the
+margin. The estimate assumes that added cells spread like the present
+ones. Cells added where the edges are already full (the candidate channel,
+M6 over the message memories, section 9.7) would overflow sooner.
+
+11.5 Clock tree
+---------------
+
+The tree is built as in section 9.9, with the root at the centre of the
+lane registers. The grade's lanes lie nearer the clock pin than in release
+1.0, and its first tree reached the registers 12.8 ps (SS) and 7.9 ps (FF)
+earlier on average than release 1.2's (run 35). The top clocks the
+neighbours at the block's mean arrival, so an earlier tree would cost every
+input path at the top setup and the output stream hold. One trunk buffer
+more, in series at the root, makes up the difference. The project's clock
+check holds the mean arrival at the registers to 266.8 ps (SS) and
+179.0 ps (FF) within 5 ps, on sign-off's parasitics.
+
+11.6 What the integrator sees
+-----------------------------
+
+The grade is a drop-in for release 1.2. Its outline, pin shapes and pin
+order equal those of the rebuilt 1.2 layout (sign-off's ``frozen`` check,
+with ``pins``, ``pin_order`` and ``outline``), its abstract equals the 1.2
+abstract, and its mean clock arrival is held to 1.2's. Its ports behave as
+those of release 1.2 bit for bit, with the same cycles a tile. Its timing
+views, power and SLVT share are its own (``doc/integration.rst``,
+section 8).

@@ -5,23 +5,36 @@ converter. It smooths the motion estimator's eight candidate vectors per
 8x8-pixel block by min-sum belief propagation over tiles of 32 x 8 blocks,
 three iterations of four sweeps and a decision pass, one message per cycle.
 It is one flat ASAP7 hard macro of 212.22 x 142.83 um with seven SRAM
-macros and 45,917 synthesized cells (release 1.2), closed at 1.125 GHz
-(0.889 ns) at SS, 0.63 V, 100 C.
+macros, in two grades of the same RTL: release 2.0 closed at 1.2 GHz
+(0.833 ns) and release 1.2 at 1.125 GHz (0.889 ns), both at SS, 0.63 V,
+100 C.
 
-![Layout of mvr release 1.2](doc/mvr_layout_1.2.png)
+![Layout of mvr release 2.0](doc/mvr_layout_2.0.png)
 
-The picture shows the final layout of release 1.2: the seven memories by
+The picture shows the final layout of release 2.0: the seven memories by
 name (blue), the standard-cell rows (grey), the registers of each unit in
-its colour, the 11 spare cells that release 1.2 connects and the nets that
-it adds or taps (magenta, in the northwest corner), the clock trunk from
-the `clk` pin at the southwest corner to the tree's root (yellow) and the
-clock tree down to the leaf buffers (red). Other signal routing is left
-out. It is made by `make metal-layout`, which also draws the northwest
-corner close up (`doc/mvr_layout_1.2_detail.png`). The pictures of
-releases 1.1 and 1.0 are `doc/mvr_layout_1.1.png` (`make eco-layout`) and
-`doc/mvr_layout.png` (`make picture-final`).
+its colour, the clock trunk from the `clk` pin at the southwest corner to
+the tree's root (yellow) and the clock tree down to the leaf buffers
+(red). Other signal routing is left out. It is made by `make
+fast-picture-final`. The pictures of releases 1.2, 1.1 and 1.0 are
+`doc/mvr_layout_1.2.png` (with `doc/mvr_layout_1.2_detail.png`),
+`doc/mvr_layout_1.1.png` and `doc/mvr_layout.png`.
 
-## Release 1.2
+## Release 2.0, the 1.2 GHz grade
+
+Release 2.0 is commit `3556806`. It is the 1.2 RTL built again from
+synthesis to routing at 833 ps (`flow/fast.mk`), with no RTL change, for
+SoCs that run the converter's core clock at 1.2 GHz. It is a drop-in for
+release 1.2: the outline, the abstract and the pin order equal those of
+1.2 byte for byte, and the mean clock arrival at the registers lies
+within 2.8 ps of 1.2's (the limit is 5 ps). On its layout, sign-off run 37
+(`signoff run signoff/mvr_fast.toml --record`) ended in SIGNOFF PASS and
+wrote the `mvr-fast` rows of `runs/signoff.csv`, and run 38 (`--release`)
+ended in SIGNOFF PASS with nothing open. The release note, with the path
+classes of both grades, is `doc/release_2.0.rst`, and the runs are
+recorded in `runs/013_release_2.0.rst`.
+
+## Release 1.2, the 1.125 GHz grade
 
 Release 1.2 is commit `c4cce45`. It makes the framing-error count in
 STATUS (bits 23:16) saturate at 255 instead of wrapping. It is a
@@ -52,53 +65,71 @@ signoff` still rebuilds both and signs them off as released before release
 
 ## Targets and results
 
-The following table gives every target against its measured figure for
-release 1.2, from the recorded run 31 on commit `c4cce45` and the
-project's checks on the same layout (`make checks-metal`), with release
-1.1's figure (run 27) beside it. The release run 32 gave the same figures.
+The following table gives every target of the 1.2 GHz grade against its
+measured figure, from the recorded run 37 on commit `3556806` and the
+project's checks on the same layout (`make checks-fast`, on the
+parasitics of run 36, whose figures equal run 37's), with release 1.2's
+figure (run 31, commit `c4cce45`) beside it. The limits are those of
+both grades but the period. The release run 38 gave the same figures.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Source |
+| Target | Limit | Release 2.0 (833 ps) | Release 1.2 (889 ps) | Source |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | slack 0 or more | +25.7 ps (func, SS) | +25.9 ps | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack 0 or more | +26.3 ps at SS, +6.8 ps at FF | +26.3, +6.8 ps | sign-off `slack` |
-| Clock insertion delay | at most 350 ps | 267 ps mean (sign-off), 288 ps at the latest register (own check, SS) | 267, 288 ps | sign-off `clocks`, `make check-clock` |
-| Clock skew | at most 80 ps | 31.5 ps at the registers, 72.9 ps with the memories (own check, SS) | 31.5, 72.9 ps | `make check-clock` |
-| SLVT share of cells | at most 35% | 16.7% | 16.7% | `make check-vt` |
-| Static IR drop per rail | at most 3% | 1.68% (VDD), 1.38% (VSS) | 1.68%, 1.38% | sign-off `ir` |
+| Setup at SS, 5% OCV, 27 ps uncertainty | slack 0 or more | +25.7 ps (func, SS) | +25.7 ps | sign-off `slack` |
+| Hold at SS and FF, 8 ps uncertainty | slack 0 or more | +21.7 ps at SS, +9.4 ps at FF | +26.3, +6.8 ps | sign-off `slack` |
+| Clock insertion delay | at most 350 ps | 269 ps mean (sign-off), 284 ps at the latest register (own check, SS) | 267, 288 ps | sign-off `clocks`, `make check-clock` |
+| Mean clock arrival against 1.2 | within 5 ps at SS and FF | +2.5 ps at SS (269.3 ps), +2.8 ps at FF (181.8 ps) | 266.8, 179.0 ps | `make check-clock` |
+| Clock skew | at most 80 ps | 24.4 ps at the registers, 59.0 ps with the memories (own check, SS) | 31.5, 72.9 ps | `make check-clock` |
+| Clock slew at the register clock pins | at most 60 ps at TT | 28.1 ps | 51.1 ps | sign-off `clocks` |
+| SLVT share of cells | at most 35% | 18.95% | 16.7% | `make check-vt` |
+| Static IR drop per rail | at most 3% | 1.54% (VDD), 1.48% (VSS) | 1.68%, 1.38% | sign-off `ir` |
 | Throughput, no backpressure | at most 3,400 cycles a tile | 3,328 | 3,328 | bench `test=workload` |
 | Stalled run matches unstalled | bit for bit, 3,400 cycles a tile plus stalls | matched, 3,344 net | matched, 3,344 | bench `test=stalls` |
 | Override count | exact against the model in all 12 runs | matched, 0 at lambda 0 and 215 at lambda 255 | matched, 0 and 215 | bench, all runs |
-| Framing-error count | saturates at 255, exact against the model | matched at 6, 254 and four reads of 255 | wraps, as in 1.0 | bench `test=malformed` |
+| Framing-error count | saturates at 255, exact against the model | matched at 6, 254 and four reads of 255 | matched | bench `test=malformed` |
 | Outline | die at most 30,312 um2 | 30,311 um2 (212.22 x 142.83 um) | 30,311 um2 | sign-off `goals` |
-| Starting utilization | 54% | 53.80% (1.2 synthesis on the 1.0 floorplan) | 53.60% | `make check-utilization` |
+| Pins, pin order, outline against 1.2 | unchanged | unchanged; LEF and pin order equal byte for byte | | sign-off `frozen` |
+| Starting utilization | 2.0: at most 55.0%; 1.2: 54% +- 1 | 54.38% | 53.80% | `make check-utilization` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 98.7% | 100%, 98.7% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 100%, 95% | 100%, 95% | sign-off `mutants` |
-| Size | planned 50,000 cells | 45,917 synthesized (K = 8) | 45,543 | sign-off `size` |
-| ECO: cells added, removed, moved, resized | at most 0 each | 0, 0, 0, 0 | 1,400 added, 46 removed, 0 moved | sign-off `frozen`, `goals` |
-| ECO: nets rerouted | at most 23 | 23 | 2,507 (at most 3,000) | sign-off `frozen`, `goals` |
-| ECO: M5 to M9 and V4 to V9 | no change | 0 changes on each layer | none | sign-off `frozen` |
+| Size | planned 50,000 cells | 47,384 synthesized (K = 8) | 45,917 | sign-off `size` |
+| Scan shift | all 16 chains | 16 chains pass | 16 chains pass | `make check-scan` |
 
-Power on the workload is 93.3 mW at TT, as in release 1.1, of which the
-memories take 53.3 mW. Every figure that rests on the SRAM macros'
-typical-only timing and power views is an estimate.
+Power on the workload is 100.5 mW at TT at 1.2 GHz (release 1.2: 93.3 mW
+at 1.125 GHz), of which the memories take 57.0 mW. Every figure that rests
+on the SRAM macros' typical-only timing and power views is an estimate.
+Release 1.2's ECO figures (no cell added, removed, moved or resized, 23
+nets rerouted, M5 to M9 unchanged) are in `doc/release_1.2.rst`.
 
 ## Status
 
-Closed: release 1.2, the saturating framing-error count as a metal-only
-ECO on release 1.1 (runs 31 to 33), and releases 1.1 and 1.0, which `make
-signoff` still rebuilds and signs off as released (run 33). On the 1.2 layout the
-project's own checks pass (`make checks-metal`): clock insertion, skew and
-tree slew on sign-off's parasitics, SLVT share, starting utilization,
-scan shift through all 16 chains, four-state control outputs, and the
-hand-off views against the signed-off layout (LEF, pin order, netlist,
-SPEF, SDC, both Liberty models and a top-level port-slack check). No
-Liberty table moved by more than 1 ps from release 1.1. The RTL of 1.0,
-the 1.1 stage and the outline are frozen (specification, section 10).
-The changes of releases 1.1 and 1.2 are the patches `eco/overrides.patch`
-and `eco/saturate.patch`, applied to copies.
+Closed: release 2.0, the 1.2 GHz grade (runs 37 and 38), and release 1.2,
+the saturating framing-error count as a metal-only ECO on release 1.1
+(runs 31 to 33), with releases 1.1 and 1.0, which `make signoff` still
+rebuilds and signs off as released. On the 2.0 layout and on the 1.2
+layout the project's own checks pass (`make checks-fast`, `make
+checks-metal`): clock insertion, skew and tree slew on sign-off's
+parasitics, the grade's mean clock arrival against 1.2's, SLVT share,
+utilization, scan shift through all 16 chains, four-state control
+outputs, and the hand-off views against the signed-off layout (LEF, pin
+order, netlist, SPEF, SDC, both Liberty models and a top-level port-slack
+check). The RTL of 1.0, the 1.1 stage and the outline are frozen
+(specification, section 10). The changes of releases 1.1 and 1.2 are the
+patches `eco/overrides.patch` and `eco/saturate.patch`, applied to
+copies. The grade applies both and needs no RTL change of its own
+(specification, section 11.2).
 
 Open, none of them a failing check:
 
+- The grade's worst setup slack is +25.7 ps at SS, from the cost unit's
+  delay line into the decision unit's own data cost, so a later RTL change
+  there starts with the same margin as in release 1.2.
+- The grade's mean clock arrival rests on one trunk buffer added at the
+  root to match release 1.2's (+2.5 ps at SS, +2.8 ps at FF). The worst
+  slew on its tree at SS is 104.7 ps at that trunk's buffer input, above
+  1.2's 88.1 ps; the constraints set no clock-path slew limit.
+- The grade's utilization ceiling of 55.0% rests on one capacity margin of
+  the global route (2.6%) and assumes that added cells spread like the
+  present ones.
 - The count's setup slack at SS fell from +329.5 to +59.3 ps in release
   1.2. The saturation flag runs through x1 spares, three of them 20 um away
   in cluster 33, and a metal-only change may not size or buffer.
@@ -120,7 +151,7 @@ Open, none of them a failing check:
 - The override count's bits 11 to 23 are never 1 in the bench, and its
   wrap is shown by the model's arithmetic only.
 - One control mutant (`u_seq.is_decision` stuck at 0 in the right-pass
-  decode) survives in all three releases. It makes the decision pass write
+  decode) survives in all four releases. It makes the decision pass write
   W at the word that it reads in the same cycle, which changes no output,
   so no port test can catch it. The RTL's assertion of one access per
   memory per cycle does.
@@ -136,9 +167,9 @@ Open, none of them a failing check:
 The run records are in `runs/` (`runs/runs.rst` holds the table), the
 specification, interface and review in `doc/`, and the testbench and its
 runs in `tb/README.rst`. The integration owner works from
-`doc/integration.rst`, with the views of the current release in `handoff/`
-and those of releases 1.1 and 1.0 in `handoff/release_1.1/` and
-`handoff/release_1.0/`. Of the 440 spare cells, 429 are left for later
+`doc/integration.rst`, with the views of release 1.2 in `handoff/`,
+those of the 1.2 GHz grade in `handoff/release_2.0/`, and those of
+releases 1.1 and 1.0 in `handoff/release_1.1/` and `handoff/release_1.0/`. Of the 440 spare cells, 429 are left for later
 fixes, the 40 tie cells among them (`doc/integration.rst`, section 9).
 
 ## Build and test
@@ -150,21 +181,28 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks three times, each with its own output folder: on the RTL of release
 1.0 (`ci-sim`), on the patched copy of release 1.1 (`ci-sim-eco`) and on
-that of release 1.2 (`ci-sim-metal`). It then runs the 1.0 flow from
-synthesis through placement with its checks (`ci-flow`), the equivalence
-check of the placed netlist against the RTL (`equiv`) and the early
-sign-off on the placed design (`early`), and ends with a line `ci: N
-passed, N failed`. In a clean clone of `c4cce45` with an empty environment
-it passed all six steps in 12 minutes 3 seconds. `make signoff` rebuilds
-release 1.0 from the RTL to the hand-off views, runs its whole sign-off, the
-project's checks and the path report, then applies the ECO of release 1.1
-(`flow/patch.mk`) and the metal-only ECO of release 1.2 (`flow/metal.mk`)
-in turn, and runs the same on each layout, with the reports of the Liberty
-arcs that moved. Other targets: `make bench`, `make place`, `make
-handoff`, `make handoff-commit`, `make eco-layout`, `make
+that of release 1.2 (`ci-sim-metal`), and the lock, design and bench
+checks on the grade's copy at 833 ps (`ci-sim-fast`). It then runs the 1.0
+flow from synthesis through placement with its checks (`ci-flow`), the
+equivalence check of the placed netlist against the RTL (`equiv`) and the
+early sign-off on the placed design (`early`), and the same three on the
+grade's flow at 833 ps (`ci-flow-fast`, `fast-equiv`, `fast-early`), and
+ends with a line `ci: N passed, N failed`. In a clean clone of `3556806`
+with an empty environment it passed all ten steps in 17 minutes 41
+seconds. `make signoff`
+rebuilds release 1.0 from the RTL to the hand-off views, runs its whole
+sign-off, the project's checks and the path report, then applies the ECO
+of release 1.1 (`flow/patch.mk`) and the metal-only ECO of release 1.2
+(`flow/metal.mk`) in turn, builds the 1.2 GHz grade from its RTL
+(`flow/fast.mk`), and runs the same on each layout, with the reports of
+the Liberty arcs that moved. Other targets: `make bench`, `make place`,
+`make handoff`, `make handoff-commit`, `make eco-layout`, `make
 eco-handoff-commit`, `make metal-layout`, `make metal-handoff-commit`,
-`make metal-bench`, `make checks`, `make checks-eco`, `make checks-metal`,
-`make report-paths`, `make report-paths-eco`, `make report-paths-metal`,
+`make metal-bench`, `make fast-layout` (and `make fast-STAGE` for each
+stage of the grade), `make fast-bench`, `make fast-handoff-commit`, `make
+fast-route-headroom`, `make checks`, `make checks-eco`, `make
+checks-metal`, `make checks-fast`, `make report-paths`, `make
+report-paths-eco`, `make report-paths-metal`, `make report-paths-fast`,
 `make report-free-area`, `make port-table`.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
