@@ -437,7 +437,8 @@ figures equal run 37's (``runs/013_release_2.0.rst``).
   was added. The stalled runs of the locked bench passed at 833 ps in
   sign-off's ``bench``.
 - G3: the grade's floorplan check passed at 54.38% against the ceiling of
-  55.0%, and failed on a copy of the settings with a ceiling of 54.0%.
+  55.0%, and it and the utilization check failed on a copy of the
+  settings with a ceiling of 54.0%.
 - G4: sign-off's ``bench`` read ``clk`` period_ns 0.833 and found that the
   runs applied 0.833 ns, and ``power`` found the workload running ``clk``
   at 0.833 ns.
@@ -445,4 +446,5 @@ figures equal run 37's (``runs/013_release_2.0.rst``).
   181.8 ps at FF on the registers, 2.5 and 2.8 ps after release 1.2's, on
   the parasitics of run 36. The first layout (run 35) read 254.0 and
   171.1 ps, 12.8 and 7.9 ps early, and the trunk buffer at the root
-  followed.
+  followed. The check failed on references set 10 ps below the measured
+  means.

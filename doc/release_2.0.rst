@@ -179,6 +179,11 @@ Leakage at TT (mW)                          1.02          1.03
 Static IR drop, VDD and VSS                 1.68%, 1.38%  1.54%, 1.48%
 ==========================================  ============  ============
 
+No class failed at placement, so no threshold-voltage assignment was
+made beyond synthesis and the flow's timing repair, which use SLVT where a
+path needs it. The SLVT share is 18.95% of the cells against the limit of
+35%, and the leakage 1.03 mW at TT (1.2: 1.02 mW).
+
 Power rises 7.7%, about the 6.7% of the faster clock with the memories'
 stated 8.6 mW and 3.2 mW. The memories' share includes the stated power,
 so it and the IR drop are estimates. Leakage was computed at TT only.

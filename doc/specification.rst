@@ -1036,9 +1036,10 @@ M6 over the message memories, section 9.7) would overflow sooner.
 ---------------
 
 The tree is built as in section 9.9, with the root at the centre of the
-lane registers. The grade's lanes lie nearer the clock pin than in release
-1.0, and its first tree reached the registers 12.8 ps (SS) and 7.9 ps (FF)
-earlier on average than release 1.2's (run 35). The top clocks the
+lane registers. The grade's lane registers centre at (156.1, 50.2) um, so
+its trunk runs 203.6 um with two buffers, against 216.5 um and three
+buffers in release 1.0, and its first tree reached the registers 12.8 ps
+(SS) and 7.9 ps (FF) earlier on average than release 1.2's (run 35). The top clocks the
 neighbours at the block's mean arrival, so an earlier tree would cost every
 input path at the top setup and the output stream hold. One trunk buffer
 more, in series at the root, makes up the difference. The project's clock

@@ -31,26 +31,49 @@ a row. Synthesis counted 47,391 cells and 15,503.9 um2 (1.2: 45,924 and
 
 ``checks/path_classes.tcl`` read the placed DEF with estimated parasitics
 and ideal clocks (``CHECK_SPEF=placement``). The following table gives the
-classes at SS with less than 100 ps of setup slack, with the slack of the
-same class on the signed-off 1.2 layout at 889 ps (run 30) and that figure
-less the 56 ps that the shorter period takes.
+worst setup slack of every class and named group at SS, with the slack of
+the same class on the signed-off 1.2 layout at 889 ps (run 30) and that
+figure less the 56 ps that the shorter period takes.
 
-=============================  ============  ===========  ================
-Class                          Run 34 (ps)   1.2 at 889   1.2 less 56 ps
-=============================  ============  ===========  ================
-``other:u_cost>g_lane``        +30.92        +25.74       -30.3
-``lane``                       +31.75        +30.86       -25.1
-``other:u_belief>u_decide``    +31.98        +44.61       -11.4
-``other:u_cost>u_cost``        +38.90        +29.90       -26.1
-``other:u_decide>u_decide``    +45.87        +47.26       -8.7
-``port``                       +48.19        +25.89       -30.1
-``other:u_cost>u_belief``      +48.26        none         none
-``other:u_cost>u_decide``      +64.51        +58.97       +3.0
-``other:u_seq>u_seq``          +68.83        +52.31       -3.7
-``other:u_seq>u_cost``         +86.91        +42.29       -13.7
-``crossing``                   +88.78        +95.98       +40.0
-``sram_write``                 +99.44        +88.83       +32.8
-=============================  ============  ===========  ================
+====================================  ============  ===========  ================
+Class                                 Run 34 (ps)   1.2 at 889   1.2 less 56 ps
+====================================  ============  ===========  ================
+``all``                               +30.92        +25.74       -30.3
+``other:u_cost>g_lane``               +30.92        +25.74       -30.3
+``lane``                              +31.75        +30.86       -25.1
+``named:decision_sum``                +31.98        +44.61       -11.4
+``other:u_belief>u_decide``           +31.98        +44.61       -11.4
+``other:u_cost>u_cost``               +38.90        +29.90       -26.1
+``other:u_decide>u_decide``           +45.87        +47.26       -8.7
+``port``                              +48.19        +25.89       -30.1
+``other:u_cost>u_belief``             +48.26        none         none
+``other:u_cost>u_decide``             +64.51        +58.97       +3.0
+``other:u_seq>u_seq``                 +68.83        +52.31       -3.7
+``named:data_cost_choice``            +73.69        +52.23       -3.8
+``named:output_word``                 +76.79        +73.44       +17.4
+``other:u_seq>u_cost``                +86.91        +42.29       -13.7
+``crossing``                          +88.78        +95.98       +40.0
+``sram_write``                        +99.44        +88.83       +32.8
+``other:u_stream_out>u_stream_out``   +108.37       +230.40      +174.4
+``scan``                              +112.95       +136.97      +81.0
+``other:u_seq>u_stream_in``           +118.51       +124.85      +68.8
+``named:override_count``              +134.10       +125.36      +69.4
+``other:u_stream_out>u_seq``          +145.35       +231.45      +175.4
+``other:u_seq>u_stream_out``          +149.08       +179.63      +123.6
+``other:u_seq>u_belief``              +149.10       +131.12      +75.1
+``named:error_count``                 +172.20       +59.34       +3.3
+``other:u_stream_in>u_stream_in``     +172.20       +59.34       +3.3
+``other:u_stream_out>u_decide``       +173.92       +231.01      +175.0
+``other:u_seq>g_lane``                +215.04       +297.69      +241.7
+``other:u_stream_out>u_cost``         +256.07       +189.07      +133.1
+``other:u_seq>u_norm``                +276.85       none         none
+``other:u_stream_out>u_belief``       +279.75       +217.22      +161.2
+``named:status_word``                 +282.98       +161.83      +105.8
+``other:u_seq>u_decide``              +315.06       +338.85      +282.9
+``other:u_norm>u_seq``                +332.75       +423.09      +367.1
+``sram_read``                         +354.25       +432.75      +376.8
+``other:u_stream_out>u_norm``         +398.11       +312.52      +256.5
+====================================  ============  ===========  ================
 
 No class fails. The three classes of G2 stand at +38.9, +30.9 and +31.8 ps,
 and the ports at +48.2 ps. Release 1.0's placed layout had +40.5 ps at
@@ -82,9 +105,9 @@ SS             254.0        266.8        -12.8
 FF             171.1        179.0        -7.9
 =============  ===========  ===========  ==========
 
-The lane registers, whose centre sets the tree's root, lie nearer the clock
-pin than in release 1.0, so the trunk is shorter: two buffers against
-three. The grade's settings (``flow/fast_settings.tcl``) now add one trunk
+The lane registers, whose centre sets the tree's root, centre at (156.1,
+50.2) um, so the trunk ran 203.6 um with two buffers, against 216.5 um
+with three in release 1.0 (``cts: root at`` in each ``cts.log``). The grade's settings (``flow/fast_settings.tcl``) now add one trunk
 buffer in series at the root (``trunk_match_buffers``). The first
 floorplan had placed the pins by ``place_pin``, which rounded the width of
 every 0.069 um M6 pin, so 105 west-edge pins lay 1 nm off the 1.2 layout
@@ -122,6 +145,18 @@ the grade's settings whose ceiling was 0.540, below the design's 0.5438,
 
    FAIL  start utilization      0.5438 (ceiling 0.540; cells 6904.3 um2, macros 8756.1 um2, core 207.90 x 138.51 um)
    Error: check_floorplan.tcl, 298 check_floorplan: 1 checks failed
+
+The utilization check (``make check-utilization``) failed on the same bad
+settings, and the clock check's comparison of the mean arrival failed on
+a copy of the settings whose references were 10 ps below the measured
+means (259.3 ps at SS, 171.8 ps at FF), read on the parasitics of run 36:
+
+.. code-block:: text
+
+   utilization  54.38%, ceiling 54.0%  FAIL
+   clk      registers  func   SS       8708    259.8    269.3    284.2     24.4  FAIL (mean 10.0 ps from 259.3)
+   clk      registers  func   FF       8708    169.5    181.8    193.2     23.7  FAIL (mean 10.0 ps from 171.8)
+   clock_tree: FAIL (4 of 24 checks)
 
 Sign-off's parasitics of run 36 were copied aside before run 37 emptied
 its folder, and the project's checks read them (``make checks`` and
