@@ -426,7 +426,8 @@ names the checks of ``signoff/mvr_fast.toml``.
 
 Each test of the table passed on the release 2.0 layout, in grade sign-off
 runs 37 and 38 and the project's checks on the layout of run 36, whose
-figures equal run 37's (``runs/013_release_2.0.rst``).
+figures equal run 37's, and again in ``make signoff`` from a fresh clone
+(run 39, ``runs/013_release_2.0.rst``).
 
 - G1: ``sdc`` held the input and output delays of every port to the
   locked grade limits (355 ps and 445 ps on the streams, 2.0 ns on APB)

@@ -17,7 +17,10 @@ routing at 833 ps, ``flow/fast.mk``), signed off against the locked grade
 limits (``signoff/mvr_fast.limits.toml``) by ``signoff/mvr_fast.toml``.
 Sign-off run 37 recorded its figures (SIGNOFF PASS, 30 passed) on commit
 ``3556806``, and run 38 (``--release``) ended in SIGNOFF PASS with nothing
-open. The runs are recorded in ``runs/013_release_2.0.rst``. Release 1.2
+open. ``make signoff`` from a fresh clone of that commit (run 39) ended in
+SIGNOFF PASS on releases 1.0, 1.1, 1.2 and 2.0 with every project check
+passing, in 136 minutes. The runs are recorded in
+``runs/013_release_2.0.rst``. Release 1.2
 stays the release for 1.125 GHz.
 
 1. Deliverables

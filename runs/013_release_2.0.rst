@@ -203,3 +203,27 @@ Its rows were committed as ``3556806``, the release commit. Run 38
 (``.ci/run``) ended in ``ci: 10 passed, 0 failed`` after 17 minutes 41
 seconds, with the grade's design, bench, placement checks, equivalence and
 early sign-off among its steps.
+
+5. Run 39, make signoff from a fresh clone
+==========================================
+
+``make signoff`` ran in a fresh clone of ``3556806`` with ``env -i
+PATH=... HOME=`` and ``build/`` a link to an empty folder. It rebuilt
+release 1.0 from the RTL, applied the 1.1 ECO and the 1.2 ECO, built the
+grade from its RTL, and ran each release's whole sign-off, the project's
+checks, the path report and the Liberty comparison. It exited 0 after
+135 minutes 40 seconds (8,140 s), with:
+
+.. code-block:: text
+
+   SIGNOFF PASS mvr: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS mvr-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS mvr-metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS mvr-fast: 31 passed; not applicable: antenna, levels, faults
+
+On all four layouts the clock check, the VT share, the utilization, the
+scan shift of 16 chains, the four-state check and every hand-off check
+passed, and each path report's worst slacks equalled sign-off's. The
+grade's clock check read 269.3 ps (SS) and 181.8 ps (FF) at the
+registers. The four final DEFs and the grade's five committed views are
+byte for byte those of the working build.

@@ -55,6 +55,7 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 36     2.0 sign-off  47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
 37     2.0 sign-off  47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
 38     2.0 sign-off  47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
+39     all levels    47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 
 Hold before the clock tree is shown for reference only, since the tree and
@@ -80,13 +81,14 @@ signoff`` from a fresh clone, which signs off all three releases (its row
 gives the 1.2 figures). Their cell count is that of the 1.2 RTL's
 synthesis, which serves the equivalence check, while the layout keeps the
 1.1 netlist with 11 spare cells connected, so the area is that of 1.1. The cell counts of runs 10 to 13 are
-those of synthesis as the sign-off command counts them. Runs 34 to 38 are runs of release 2.0, the 1.2 GHz grade built again
+those of synthesis as the sign-off command counts them. Runs 34 to 39 are runs of release 2.0, the 1.2 GHz grade built again
 from the 1.2 RTL at 833 ps (``signoff/mvr_fast.toml``): 34 is its first
 placed layout, with ideal clocks, and 35 and 36 are trial sign-offs of its
 first and second routed layouts, which failed only the record check. 37
-recorded the ``mvr-fast`` figures and 38 was the release run. Their timing
-is at 833 ps, and their cell count is sign-off's count of the grade's
-synthesis.
+recorded the ``mvr-fast`` figures, 38 was the release run, and 39 was
+``make signoff`` from a fresh clone, which signs off all four releases
+(its row gives the grade's figures). Their timing is at 833 ps, and their
+cell count is sign-off's count of the grade's synthesis.
 
 2. Size
 =======

@@ -30,7 +30,12 @@ release 1.2: the outline, the abstract and the pin order equal those of
 within 2.8 ps of 1.2's (the limit is 5 ps). On its layout, sign-off run 37
 (`signoff run signoff/mvr_fast.toml --record`) ended in SIGNOFF PASS and
 wrote the `mvr-fast` rows of `runs/signoff.csv`, and run 38 (`--release`)
-ended in SIGNOFF PASS with nothing open. The release note, with the path
+ended in SIGNOFF PASS with nothing open. `make signoff` from a fresh clone
+of the same commit, with an empty environment and `build/` a link to an
+empty folder (run 39), rebuilt releases 1.0, 1.1 and 1.2 and then the
+grade, and ended in SIGNOFF PASS on all four with every project check
+passing, in 136 minutes; its four final DEFs and the grade's views are
+byte for byte those of the working build. The release note, with the path
 classes of both grades, is `doc/release_2.0.rst`, and the runs are
 recorded in `runs/013_release_2.0.rst`.
 
@@ -102,7 +107,7 @@ nets rerouted, M5 to M9 unchanged) are in `doc/release_1.2.rst`.
 
 ## Status
 
-Closed: release 2.0, the 1.2 GHz grade (runs 37 and 38), and release 1.2,
+Closed: release 2.0, the 1.2 GHz grade (runs 37 to 39), and release 1.2,
 the saturating framing-error count as a metal-only ECO on release 1.1
 (runs 31 to 33), with releases 1.1 and 1.0, which `make signoff` still
 rebuilds and signs off as released. On the 2.0 layout and on the 1.2
