@@ -131,3 +131,32 @@ report-free-area:
 	@python3 checks/free_area.py --base build/mvr/final/mvr.def --eco build/mvr_eco/final/mvr.def \
 	    $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    | tee $(CHECK_BUILD)/free_area.rpt
+
+# ----------------------------------------------------------------------------
+# Power by group from sign-off's power report
+# ----------------------------------------------------------------------------
+
+POWER_SIGNOFF ?= build/signoff/mvr-metal
+POWER_CONFIG  ?= signoff/$(subst -,_,$(notdir $(POWER_SIGNOFF))).toml
+POWER_BUILD   ?= $(CHECK_BUILD)/power
+POWER_LEFS    ?= $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+POWER_OPTIONS  = --signoff $(POWER_SIGNOFF) --config $(POWER_CONFIG) --out $(POWER_BUILD) $(addprefix --lef ,$(POWER_LEFS))
+
+.PHONY: report-power-groups report-power-levers
+
+# Groups must add up to the sign-off figure, so the report fails otherwise.
+report-power-groups:
+	@mkdir -p $(POWER_BUILD)
+	@python3 checks/power_groups.py $(POWER_OPTIONS) > $(POWER_BUILD)/$(notdir $(POWER_SIGNOFF)).rpt 2>&1; \
+	    status=$$?; cat $(POWER_BUILD)/$(notdir $(POWER_SIGNOFF)).rpt; exit $$status
+
+report-power-levers:
+	@mkdir -p $(POWER_BUILD)
+	@python3 checks/power_levers.py $(POWER_OPTIONS) > $(POWER_BUILD)/$(notdir $(POWER_SIGNOFF))_levers.rpt 2>&1; \
+	    status=$$?; cat $(POWER_BUILD)/$(notdir $(POWER_SIGNOFF))_levers.rpt; exit $$status
+
+# Registers whose clock passes a clock gate, in sign-off's final netlist
+.PHONY: report-gated-share
+report-gated-share:
+	@python3 checks/gated_share.py $(POWER_SIGNOFF)/layout/final.v
