@@ -120,6 +120,7 @@ include flow/backend.mk
 include flow/patch.mk
 include flow/metal.mk
 include checks/checks.mk
+include checks/released.mk
 
 # Port table of the integration notes, from the committed hand-off views of
 # the current release
@@ -158,6 +159,7 @@ ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
 signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0
 
 signoff-1.0: handoff picture-final
+	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(FINAL)/mvr.def
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory checks \
 	    CHECK_CLOCK_SPEF_SS=$(SIGNOFF_BUILD)/parasitics/SS.spef \
@@ -165,6 +167,7 @@ signoff-1.0: handoff picture-final
 	$(MAKE) --no-print-directory report-paths
 
 signoff-1.1: eco-layout | signoff-1.0
+	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(ECO_FINAL)/mvr.def
 	signoff run signoff/mvr_eco.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory checks-eco
 	$(MAKE) --no-print-directory report-paths-eco
@@ -189,6 +192,7 @@ METAL_CHECKS := CHECK_DESIGN_BUILD=$(METAL_BUILD) CHECK_BUILD=build/checks_metal
                 XCHECK_RTL="$(METAL_RTL) $(sort $(wildcard rtl/model/*.v))"
 
 signoff-1.2: metal-layout | signoff-1.1
+	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(METAL_FINAL)/mvr.def
 	signoff run signoff/mvr_metal.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory checks-metal
 	$(MAKE) --no-print-directory report-paths-metal
@@ -200,6 +204,13 @@ checks-metal:
 
 report-paths-metal:
 	$(MAKE) --no-print-directory report-paths $(METAL_CHECKS)
+
+# The grade's recipe stands in flow/fast.mk, so its DEF is compared as a
+# prerequisite, once its layout is built.
+.PHONY: released-2.0
+signoff-2.0: released-2.0
+released-2.0: fast-layout
+	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(FAST_BUILD)/final/mvr.def
 
 # ----------------------------------------------------------------------------
 # Continuous integration
