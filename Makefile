@@ -17,6 +17,7 @@ include tb/bench.mk
 include tools/fourstate.mk
 include eco/source.mk
 include flow/fast.mk
+include flow/lp.mk
 
 DESIGN    := mvr
 BUILD     := build/$(DESIGN)
@@ -144,7 +145,8 @@ SIGNOFF_BUILD := build/signoff/$(DESIGN)
 # run, so that they measure on its extraction. Release 1.0 is signed off as
 # released, then release 1.1, the ECO on it, with the same checks on its
 # layout, and release 1.2 on 1.1. The 1.2 GHz grade follows, built again
-# from its RTL in build/mvr_fast (flow/fast.mk).
+# from its RTL in build/mvr_fast (flow/fast.mk), and then release 1.3, the
+# low-power build of 1.2, in build/mvr_lp (flow/lp.mk).
 ECO_SIGNOFF_BUILD := build/signoff/mvr-eco
 
 ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
@@ -156,7 +158,7 @@ ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 checks-eco report-paths-eco checks-metal report-paths-metal
 
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-1.3
 
 signoff-1.0: handoff picture-final
 	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(FINAL)/mvr.def

@@ -158,10 +158,10 @@ proc report_sinks {file title} {
 }
 
 # ----------------------------------------------------------------------------
-# Grade
+# Rebuilt releases
 # ----------------------------------------------------------------------------
 
-# The 1.2 GHz grade's own values, over those above
+# A rebuilt release's own values, over those above
 if {[info exists ::env(FLOW_SETTINGS)]} {
     source $::env(FLOW_SETTINGS)
 }

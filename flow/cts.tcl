@@ -30,11 +30,26 @@ proc pin_location {iterm} {
 
 # The tree builder would balance the memories on a macro tree of their own.
 # Their clock pins leave the net now and join the register tree once it
-# stands, each no later than the registers that feed the memory.
+# stands, each no later than the registers that feed the memory. A memory
+# whose clock comes through its own clock gate keeps it, and the gate's
+# clock pin leaves the net in its place.
 set memories {}
+set memory_gates [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    [$inst findITerm clk] disconnect
+    set clock_pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        $clock_pin disconnect
+    } else {
+        [$gate findITerm CLK] disconnect
+        dict set memory_gates [$inst getName] $gate
+    }
     lappend memories $inst
 }
 
@@ -278,12 +293,29 @@ foreach inst $memories {
     }
     set pin_net [odb::dbNet_create $block ${name}_clk]
     [$pin_buffer findITerm Y] connect $pin_net
-    $clock_pin connect $pin_net
 
     set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_tap_buffer] ${name}_clk_tap]
     set tap_net [odb::dbNet_create $block ${name}_clk_feed]
     [$tap_buffer findITerm Y] connect $tap_net
-    [$pin_buffer findITerm A] connect $tap_net
+
+    # A memory's own clock gate stands beside its pin buffer and drives it.
+    if {[dict exists $memory_gates $name]} {
+        set gate [dict get $memory_gates $name]
+        set gate_width [expr {[[$gate getMaster] getWidth] / double($dbu)}]
+        set gated_net [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $pin_net
+        [$pin_buffer findITerm A] connect $gated_net
+        [$gate findITerm CLK] connect $tap_net
+        if {[$inst getOrient] in {MY R180}} {
+            place_cell $gate [expr {$pin_x + $macro_pin_halo + $buffer_width}] $pin_y
+        } else {
+            place_cell $gate [expr {$pin_x - $macro_pin_halo - $buffer_width - $gate_width}] $pin_y
+        }
+    } else {
+        $clock_pin connect $pin_net
+        [$pin_buffer findITerm A] connect $tap_net
+    }
 
     set net_name $nearest
     while {1} {

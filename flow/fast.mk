@@ -23,7 +23,7 @@ FAST_SETTINGS  := flow/fast_settings.tcl
 
 # A patch of the grade applies after both patches of the 1.2 copy, and every
 # patch is an input.
-FAST_INPUTS := $(METAL_INPUTS) $(FAST_PATCH) flow/fast_design.py
+FAST_INPUTS := $(METAL_INPUTS) $(FAST_PATCH) flow/copy_design.py
 
 $(FAST_BUILD)/source.stamp: FORCE
 	$(call source_stamp,$(FAST_BUILD),$(FAST_INPUTS))
@@ -32,7 +32,7 @@ $(FAST_BUILD)/source.stamp: FORCE
 # the grade's period.
 $(FAST_SOURCE)/design.json: $(FAST_BUILD)/source.stamp
 	$(call patched_copy,$(FAST_BUILD),$(FAST_SOURCE),$(ECO_PATCH) $(METAL_PATCH) $(FAST_PATCH))
-	python3 flow/fast_design.py --source $(FAST_SOURCE) --period-ps $(FAST_PERIOD_PS) --design $@
+	python3 flow/copy_design.py --source $(FAST_SOURCE) --period-ps $(FAST_PERIOD_PS) --design $@
 
 fast-source: $(FAST_SOURCE)/design.json
 
@@ -43,7 +43,7 @@ fast-source: $(FAST_SOURCE)/design.json
 fast-bench: fast-source
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD=0.$(FAST_PERIOD_PS) \
 	    BENCH_BUILD=$(FAST_BUILD)/bench \
-	    BENCH_SOURCES="$(FAST_SOURCE)/tb/mvr_tb.sv $$(ls $(FAST_SOURCE)/rtl/*.v) $(sort $(wildcard rtl/model/*.v))"
+	    BENCH_SOURCES="$(FAST_SOURCE)/tb/mvr_tb.sv $(sort $(wildcard $(FAST_SOURCE)/rtl/*.v)) $(sort $(wildcard rtl/model/*.v))"
 
 # The grade's RTL is that of release 1.2, whose coverage and mutants CI
 # already runs, so CI runs the design and the bench at 833 ps here.

@@ -154,10 +154,10 @@ proc hold_port_nets {} {
 }
 
 # ----------------------------------------------------------------------------
-# Grade
+# Rebuilt releases
 # ----------------------------------------------------------------------------
 
-# The 1.2 GHz grade's own values, over those above
+# A rebuilt release's own values, over those above
 if {[info exists ::env(FLOW_SETTINGS)]} {
     source $::env(FLOW_SETTINGS)
 }

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# fast_design.py  Design description of the grade's patched copy
+# copy_design.py  Design description of a rebuilt release's copy
 # ============================================================================
 
 import argparse
@@ -21,13 +21,13 @@ with open(arguments.design) as stream:
 top = os.path.join(arguments.source, "rtl", design["top"] + ".v")
 files = sorted(glob.glob(os.path.join(arguments.source, "rtl", "*.v")))
 if top not in files:
-    raise SystemExit(f"fast_design: no top {top} in the copy")
+    raise SystemExit(f"copy_design: no top {top} in the copy")
 design["files"] = [path for path in files if path != top] + [top]
 
-# The grade's period for clk, so that bench, gate simulation and power run at it
+# The release's period for clk, so that bench, gate simulation and power run at it
 clock = design["clocks"][0]
 if clock["port"] != "clk":
-    raise SystemExit(f"fast_design: the first clock is {clock['port']}, not clk")
+    raise SystemExit(f"copy_design: the first clock is {clock['port']}, not clk")
 clock["period_ns"] = clock["target_ns"] = arguments.period_ps / 1000.0
 
 with open(arguments.design + ".next", "w") as stream:
