@@ -222,14 +222,66 @@ released-2.0: fast-layout
 ci-sim:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-ci --only lock,design,bench,coverage,mutants
 
-CI_STEPS := ci-sim ci-sim-eco ci-sim-metal ci-sim-fast ci-flow equiv early ci-flow-fast fast-equiv fast-early
+# One chain of steps for each release, in its own build folder, and three
+# for release 1.3, whose coverage and mutants, flow and proofs take about
+# as long each. The chains run side by side, and each runs its steps in
+# order.
+CI_1.0        := ci-sim ci-flow equiv early
+CI_1.1        := ci-sim-eco
+CI_1.2        := ci-sim-metal
+CI_2.0        := ci-sim-fast ci-flow-fast fast-equiv fast-early
+CI_1.3        := ci-sim-lp
+CI_1.3_FLOW   := ci-flow-lp lp-equiv lp-early
+CI_1.3_PROOFS := lp-proofs
 
-# Every step runs, and the last line counts them.
+CI_CHAINS := 1.0 1.1 1.2 2.0 1.3 1.3_FLOW 1.3_PROOFS
+
+# Threads of every step in a chain. Their sum over the seven chains is the
+# 15 cores of the CI machine. The flow and equivalence steps of 2.0 and 1.3
+# keep their own pinned 8 threads, so CI places each as its release build
+# does. While one of them runs, the sum is 6 higher.
+CI_THREADS_1.0        := 3
+CI_THREADS_1.1        := 2
+CI_THREADS_1.2        := 2
+CI_THREADS_2.0        := 2
+CI_THREADS_1.3        := 2
+CI_THREADS_1.3_FLOW   := 2
+CI_THREADS_1.3_PROOFS := 2
+
+# Prerequisites of more than one chain, made once before the chains start
+# and then held as they are in every chain (make -o), because two makes
+# would both rewrite their content stamps. The 1.3 chains share the
+# patched copy, and the proofs read the 1.2 copy too.
+CI_SHARED         := metal-source lp-source
+CI_THREADS_SHARED := 4
+
+CI_LOG   := build/ci
+CI_STEPS := $(foreach chain,$(CI_CHAINS),$(CI_$(chain)))
+
+# One step in a make of its own, logged to $(CI_LOG)/NAME.log, with its
+# outcome in NAME.result. $(1) name, $(2) threads, $(3) make arguments
+define ci_step
+started=$$(date +%s); result=passed; \
+$(MAKE) --no-print-directory THREADS=$(2) $(3) > $(CI_LOG)/$(1).log 2>&1 || result=failed; \
+echo $$result > $(CI_LOG)/$(1).result; \
+echo "ci step $(1) $$result in $$(( $$(date +%s) - started )) s at $(2) threads"; \
+if [ $$result = failed ]; then tail -n 20 $(CI_LOG)/$(1).log | sed 's/^/    $(1): /'; fi
+endef
+
+# A chain's steps one after the other, in the background
+ci_chain = $(if $(CI_$(1)),( $(foreach step,$(CI_$(1)),$(call ci_step,$(step),$(CI_THREADS_$(1)),$(addprefix -o ,$(CI_SHARED)) $(step)); ) ) &)
+
+# Every step runs, even after a failure in its chain, and the last line
+# counts them.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
-	done; \
+	@rm -rf $(CI_LOG)
+	@mkdir -p $(CI_LOG)
+	@begin=$$(date +%s); \
+	$(if $(CI_SHARED),$(call ci_step,shared,$(CI_THREADS_SHARED),$(CI_SHARED));) \
+	$(foreach chain,$(CI_CHAINS),$(call ci_chain,$(chain))) \
+	wait; \
+	echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
+	passed=$$(cat $(CI_LOG)/*.result 2> /dev/null | grep -cx passed); \
+	failed=$$(( $(words $(if $(CI_SHARED),shared) $(CI_STEPS)) - passed )); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
