@@ -45,6 +45,22 @@ mvr-fast,setup_slack_ns,0.025675
 mvr-fast,synth_cells,47384
 mvr-fast,timed_endpoints,37916
 mvr-fast,wire_length_um,514071
+mvr-lp,bench_overrides_lambda_0,0
+mvr-lp,bench_overrides_lambda_255,215
+mvr-lp,bench_tile_cycles,3328
+mvr-lp,cell_area_um2,8205.94
+mvr-lp,core_area_um2,28796.2
+mvr-lp,die_area_um2,30311.4
+mvr-lp,excepted_endpoints,1248
+mvr-lp,exceptions,20
+mvr-lp,hold_slack_ns,0.003518
+mvr-lp,max_delays_ns,5.889
+mvr-lp,period_ns,0.889
+mvr-lp,power_mw,75.7821
+mvr-lp,setup_slack_ns,0.035512
+mvr-lp,synth_cells,44702
+mvr-lp,timed_endpoints,37988
+mvr-lp,wire_length_um,503971
 mvr-metal,bench_overrides_lambda_0,0
 mvr-metal,bench_overrides_lambda_255,215
 mvr-metal,bench_tile_cycles,3328
