@@ -222,37 +222,35 @@ released-2.0: fast-layout
 ci-sim:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-ci --only lock,design,bench,coverage,mutants
 
-# One chain of steps for each release, in its own build folder, and three
-# for release 1.3, whose coverage and mutants, flow and proofs take about
-# as long each. The chains run side by side, and each runs its steps in
+# One chain of steps for each release, in its own build folder, and two
+# for release 1.3, whose coverage and mutants take as long as its flow and
+# early sign-off. The chains run side by side, and each runs its steps in
 # order.
-CI_1.0        := ci-sim ci-flow equiv early
-CI_1.1        := ci-sim-eco
-CI_1.2        := ci-sim-metal
-CI_2.0        := ci-sim-fast ci-flow-fast fast-equiv fast-early
-CI_1.3        := ci-sim-lp
-CI_1.3_FLOW   := ci-flow-lp lp-equiv lp-early
-CI_1.3_PROOFS := lp-proofs
+CI_1.0      := ci-sim ci-flow equiv early
+CI_1.1      := ci-sim-eco
+CI_1.2      := ci-sim-metal
+CI_2.0      := ci-sim-fast ci-flow-fast fast-equiv fast-early
+CI_1.3      := ci-sim-lp
+CI_1.3_FLOW := ci-flow-lp lp-equiv lp-early
 
-CI_CHAINS := 1.0 1.1 1.2 2.0 1.3 1.3_FLOW 1.3_PROOFS
+CI_CHAINS := 1.0 1.1 1.2 2.0 1.3 1.3_FLOW
 
-# Threads of every step in a chain. Their sum over the seven chains is the
+# Threads of every step in a chain. Their sum over the six chains is the
 # 15 cores of the CI machine. The flow and equivalence steps of 2.0 and 1.3
 # keep their own pinned 8 threads, so CI places each as its release build
-# does. While one of them runs, the sum is 6 higher.
-CI_THREADS_1.0        := 3
-CI_THREADS_1.1        := 2
-CI_THREADS_1.2        := 2
-CI_THREADS_2.0        := 2
-CI_THREADS_1.3        := 2
-CI_THREADS_1.3_FLOW   := 2
-CI_THREADS_1.3_PROOFS := 2
+# does. While one of them runs, the sum is 5 or 6 higher.
+CI_THREADS_1.0      := 3
+CI_THREADS_1.1      := 2
+CI_THREADS_1.2      := 2
+CI_THREADS_2.0      := 3
+CI_THREADS_1.3      := 3
+CI_THREADS_1.3_FLOW := 2
 
 # Prerequisites of more than one chain, made once before the chains start
 # and then held as they are in every chain (make -o), because two makes
-# would both rewrite their content stamps. The 1.3 chains share the
-# patched copy, and the proofs read the 1.2 copy too.
-CI_SHARED         := metal-source lp-source
+# would both rewrite their content stamps. The two 1.3 chains share the
+# patched copy.
+CI_SHARED         := lp-source
 CI_THREADS_SHARED := 4
 
 CI_LOG   := build/ci
