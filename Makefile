@@ -18,6 +18,7 @@ include tools/fourstate.mk
 include eco/source.mk
 include flow/fast.mk
 include flow/lp.mk
+include tools/proofs.mk
 
 DESIGN    := mvr
 BUILD     := build/$(DESIGN)
@@ -222,35 +223,38 @@ released-2.0: fast-layout
 ci-sim:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-ci --only lock,design,bench,coverage,mutants
 
-# One chain of steps for each release, in its own build folder, and two
-# for release 1.3, whose coverage and mutants take as long as its flow and
-# early sign-off. The chains run side by side, and each runs its steps in
-# order.
-CI_1.0      := ci-sim ci-flow equiv early
-CI_1.1      := ci-sim-eco
-CI_1.2      := ci-sim-metal
-CI_2.0      := ci-sim-fast ci-flow-fast fast-equiv fast-early
-CI_1.3      := ci-sim-lp
-CI_1.3_FLOW := ci-flow-lp lp-equiv lp-early
+# One chain of steps for each release, in its own build folder, and three
+# for release 1.3, whose coverage and mutants, flow and early sign-off, and
+# proofs against 1.2 take about as long each. The chains run side by side,
+# and each runs its steps in order.
+CI_1.0        := ci-sim ci-flow equiv early
+CI_1.1        := ci-sim-eco
+CI_1.2        := ci-sim-metal
+CI_2.0        := ci-sim-fast ci-flow-fast fast-equiv fast-early
+CI_1.3        := ci-sim-lp
+CI_1.3_FLOW   := ci-flow-lp lp-equiv lp-early
+CI_1.3_PROOFS := lp-proofs
 
-CI_CHAINS := 1.0 1.1 1.2 2.0 1.3 1.3_FLOW
+CI_CHAINS := 1.0 1.1 1.2 2.0 1.3 1.3_FLOW 1.3_PROOFS
 
-# Threads of every step in a chain. Their sum over the six chains is the
-# 15 cores of the CI machine. The flow and equivalence steps of 2.0 and 1.3
-# keep their own pinned 8 threads, so CI places each as its release build
-# does. While one of them runs, the sum is 5 or 6 higher.
-CI_THREADS_1.0      := 3
-CI_THREADS_1.1      := 2
-CI_THREADS_1.2      := 2
-CI_THREADS_2.0      := 3
-CI_THREADS_1.3      := 3
-CI_THREADS_1.3_FLOW := 2
+# Threads of every step in a chain. The proofs keep their own pinned 4
+# threads, and the flow and equivalence steps of 2.0 and 1.3 their pinned
+# 8, so CI places each as its release build does. The sum is 17 on the 15
+# cores of the CI machine, and 5 or 6 higher while one of those flow steps
+# runs.
+CI_THREADS_1.0        := 3
+CI_THREADS_1.1        := 2
+CI_THREADS_1.2        := 2
+CI_THREADS_2.0        := 2
+CI_THREADS_1.3        := 2
+CI_THREADS_1.3_FLOW   := 2
+CI_THREADS_1.3_PROOFS := 4
 
 # Prerequisites of more than one chain, made once before the chains start
 # and then held as they are in every chain (make -o), because two makes
-# would both rewrite their content stamps. The two 1.3 chains share the
-# patched copy.
-CI_SHARED         := lp-source
+# would both rewrite their content stamps. The 1.3 chains share the
+# patched copy, and the proofs read the 1.2 copy too.
+CI_SHARED         := metal-source lp-source
 CI_THREADS_SHARED := 4
 
 CI_LOG   := build/ci

@@ -102,6 +102,7 @@ LP_CHECKS := CHECK_DESIGN_BUILD=$(LP_BUILD) CHECK_BUILD=build/checks_lp \
 
 signoff-1.3: lp-layout | signoff-2.0
 	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(LP_BUILD)/final/mvr.def
+	$(MAKE) --no-print-directory lp-proofs
 	signoff run signoff/mvr_lp.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory checks-lp
 	$(MAKE) --no-print-directory report-paths-lp
