@@ -409,7 +409,7 @@ names the checks of ``signoff/mvr_fast.toml``.
        old clock, and a new RTL file would be missing from the list.
      - medium
      - The build writes the copy's ``design.json`` with ``clk`` at
-       0.833 ns and every RTL file of the copy (``flow/fast_design.py``).
+       0.833 ns and every RTL file of the copy (``flow/copy_design.py``).
      - the period of the bench and power runs in the grade's sign-off
        report
    * - G5
@@ -449,3 +449,201 @@ figures equal run 37's, and again in ``make signoff`` from a fresh clone
   171.1 ps, 12.8 and 7.9 ps early, and the trunk buffer at the root
   followed. The check failed on references set 10 ps below the measured
   means.
+
+6. Compact derivative review
+============================
+
+A compact derivative was planned first: the function of release 1.2 at
+1.125 GHz in at most 85% of the 1.2 die. Two reviews worked it through,
+one against the budgets and one through the build and the project's
+operation. Its two high findings on the outline ended it, and the plan was
+set aside. Findings C4 to C6 hold for any copy built from patched RTL, so
+they carry over to release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - At 85% of the die the core is about 24,360 um2, so the 1.2 cells
+       (6,736 um2) and macros (8,756 um2) start at 63.6% against the
+       requirements' 54%. The plan replaced the figure with a ceiling
+       derived from the derivative's own route, which any layout that
+       routes meets.
+     - high
+     - None in the plan. The derivative is set aside, and every release
+       keeps the outline of release 1.0.
+     - none
+   * - C2
+     - The plan removed about 4,430 um2 of halo and kept every cell, so the
+       routable area on M2 to M4 fell from about 20,040 to 15,610 um2 and
+       demand there rose 28%. The worst global-route edge, at 0.78 of its
+       tracks on the 2.0 layout (specification 11.4), would reach 0.92 to
+       1.00, and a narrowed candidate channel 53 to 94% on its cuts.
+     - high
+     - Set aside with C1.
+     - none
+   * - C3
+     - Flush macros and a column of 42 + 21.6 + 42 um went against a
+       measured overflow: a message memory flush with the core edge
+       overflowed the global route at its outer pin corner, and the column
+       leaves 7 to 26 um of passage at an aspect of 1.4 to 1.6.
+     - medium
+     - Set aside with C1.
+     - none
+   * - C4
+     - Nothing proved that a patched copy keeps the function of release
+       1.2. The bench never sets OVERRIDES bits 11 to 23, and sign-off's
+       ``equiv`` and ``rtl`` compare the layout only with the patched copy,
+       so a patch that dropped one of those bits, or wrote the saturation
+       as a minimum, would pass every check.
+     - high
+     - Carried to release 1.3: the equivalence checker proves the patched
+       copy equal to the 1.2 copy, in CI and in ``make signoff``.
+     - ``make lp-proofs``, seen to fail once on a copy with one count bit
+       changed (``make lp-proof-mutant``)
+   * - C5
+     - CI would not check a patched copy's RTL. The grade's CI steps skip
+       coverage and mutants because its RTL is that of 1.2, a reason that
+       ends with the first patch, and the added flow steps would take CI to
+       about 23 minutes.
+     - high
+     - Carried to release 1.3: CI runs lock, design, bench, coverage and
+       mutants on the patched copy, independent steps run side by side at
+       pinned thread counts, and each step's time is stated.
+     - the CI log
+   * - C6
+     - The byte-for-byte rebuild of the released layouts was checked by
+       hand. A change to a shared floorplan script or setting would move
+       1.0 to 2.0 without a failing check, since ``rebuilt`` compares views
+       within tolerances and the 1.1 ``frozen`` check starts from the
+       rebuilt 1.0.
+     - medium
+     - Carried to release 1.3: ``make signoff`` compares each released
+       final DEF with a committed SHA-256 and fails on a difference.
+     - that comparison, seen to fail once on an edited DEF
+   * - C7
+     - The derivative's views kept the cell name of 1.2 with another
+       abstract.
+     - medium
+     - None needed once set aside, since release 1.3 is a drop-in with the
+       1.2 abstract.
+     - none
+   * - C8
+     - The cell-area lever was already spent: 1.2 was synthesized at
+       889 ps, so the same script returns the same mapping.
+     - low
+     - Set aside with C1.
+     - none
+
+7. Release 1.3 review
+=====================
+
+The plan of release 1.3, the low-power build of release 1.2 (specification,
+section 12), had five findings before its design work. The following table
+lists them in the same form. LP sign-off names the checks of
+``signoff/mvr_lp.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The copy-to-copy proof could not pass with the memories as black
+       boxes. In a left pass the W message memory has no access in any
+       slot, and the edge memory is idle in 2,912 of 3,328 cycles a tile.
+       The 1.2 box gets a clock edge and the patched box does not, so the
+       boxes' pins differ, and the memory model gives X after an edge
+       without an access.
+     - high
+     - The memory wrappers are the boxes, so the new memory clock gates
+       sit inside them. Each wrapper is proved on the memory models with
+       that X taken as free, and the ring's unit is proved sequentially
+       from reset.
+     - ``make lp-proofs`` in CI and in ``make signoff``, and the copy
+       proof seen to fail on a changed count bit (C4)
+   * - P2
+     - A select after the ring would not fit the source path at SS. The
+       taps ``line[7]`` to ``line[9]`` hold 648 bits that are read, and
+       the kit has no 8-input multiplexer, so a one-hot select takes an
+       AO222 and an OR3, about 80 to 100 ps at SS, against +29.9 ps on the
+       cost unit's internal class and +59.0 ps into the decision unit's
+       data cost in 1.2.
+     - high
+     - The taps stay plain registers, the ring stands ahead of them, and
+       its select is registered into ``line[7]``. The saving falls from
+       about 5 mW to about 2.4 mW.
+     - the first placed run's slack of the cost classes at SS
+   * - P3
+     - An 8-entry ring could not serve the decision tap. The decision word
+       is read at ``line[9]``, and an 8-entry ring would overwrite block
+       b with block b + 8 one cycle before that read, so every beat would
+       carry b's index with b + 8's vector.
+     - medium
+     - The taps stay registers (P2), and the ring has six entries.
+     - the locked bench's workload and decision checks on the patched
+       copy
+   * - P4
+     - The stall argument was false for the candidate memories. The loader
+       is not on the stall, so a down pass's row-7 read of the next tile's
+       block at cycle t, a stall at t + 1 and a loader write in that cycle
+       change ``rd_out``, and a hold register that waited for resume would
+       take the wrong word.
+     - medium
+     - The candidate memories' clock enable is the core's read or the
+       loader's write, and the hold register takes ``rd_out`` in the first
+       stall cycle as in 1.2.
+     - the locked bench's stalled runs on the patched copy
+   * - P5
+     - Gating the decision unit by pass would cut off a tile's last
+       decisions. Blocks 253 to 255 leave up to four cycles after the
+       decision pass, and after a strip's last tile the core stops, so
+       their beats would never leave.
+     - medium
+     - The unit's gates follow its own pipeline stages
+       (``decision_1`` to ``decision_3`` with ``advance``), never the pass.
+     - the locked bench's strip and workload runs on the patched copy
+
+Each test of the two tables passed on the release 1.3 layout, in LP
+sign-off runs 48 and 49, the project's checks on the parasitics of run
+48, ``make signoff`` from a fresh clone (run 50) and the proofs in a fresh
+clone (run 51, ``runs/014_release_1.3.rst``).
+
+- C4 and P1: ``make lp-proofs`` passed in a fresh clone (run 51): the top
+  register by register with the changed units and the memory wrappers
+  boxed, the output buffer, the decision unit and the ring by induction
+  from reset, and each wrapper on the memory model with the model's X
+  after an idle edge taken as free. ``make lp-proof-mutant`` passed because
+  the copy proof failed on a copy with bit 15 of the override count tied
+  low: the decision unit's induction failed its assertion on
+  ``overrides``.
+- C5: CI runs lock, design, bench, coverage and mutants on the patched copy
+  (``ci-sim-lp``), the 1.3 flow through placement with the equivalence
+  check and the early sign-off, and the proofs, in chains side by side at
+  pinned thread counts, and prints each step's time. The fifteen steps
+  without the proofs passed in 496 s in a fresh clone of ``9a39944``, and
+  the proofs took 245 and 508 s at 4 threads in run 51.
+- C6: ``make check-released`` passed on the five rebuilt final DEFs, and
+  failed on a copy of the 1.0 DEF with one coordinate changed
+  (``PLACED ( 2700`` made ``PLACED ( 1700``): ``FAILED``, ``1 computed
+  checksum did NOT match``.
+- P2: the first placed run (run 40) gave the cost unit's internal class
+  +45.3 ps and the path into the decision unit's data cost +77.1 ps at SS
+  with ideal clocks, and sign-off run 48 +37.1 and +58.9 ps (1.2: +29.9
+  and +59.0 ps).
+- P3: the locked bench's workload and decision checks passed on the
+  patched copy in sign-off's ``bench``, at 3,328 cycles a tile.
+- P4: the stalled runs of the locked bench (``stalls_seed1``,
+  ``stalls_seed2``) passed on the patched copy, at 3,319 and 3,344 cycles.
+- P5: the strip and workload runs of the locked bench passed on the
+  patched copy.

@@ -672,3 +672,73 @@ round. Its Liberty models are new: against release 1.2, 215 tables at SS
 and 213 at FF moved by more than 1 ps (``make report-liberty-arcs`` under
 ``make signoff``), so the top is timed again with them. The power for the
 top's own IR budget is that of the table, at 1.2 GHz.
+
+12. The low-power build (release 1.3)
+=====================================
+
+Release 1.3 is a low-power build of release 1.2 at 1.125 GHz (889 ps at
+SS). It is built again from the 1.2 RTL with a power patch and is a
+drop-in for release 1.2: the top changes nothing but the views it reads,
+which stand in ``handoff/release_1.3/``, and its power budget. The release
+note is ``doc/release_1.3.rst``.
+
+12.1 What equals release 1.2
+----------------------------
+
+The following table lists what the top sees of release 1.3 against release
+1.2.
+
+==============================  ===============================================================
+Item                            Release 1.3 against release 1.2
+==============================  ===============================================================
+Outline                         equal, 212.22 x 142.83 um (sign-off ``frozen``, ``outline``)
+Pins                            equal by shape (sign-off ``frozen``, ``pins``)
+Pin order                       equal (sign-off ``frozen``, ``pin_order``), and
+                                ``mvr_pins.txt`` equal byte for byte
+Abstract                        ``mvr.lef`` equal byte for byte, supply straps and
+                                blockages included
+Ports and registers             equal, bit for bit at the ports (``doc/interface.rst``),
+                                proved against the 1.2 RTL (``make lp-proofs``)
+Cycles a tile                   equal, 3,328 without backpressure
+Clock period and constraints    equal: 889 ps, the same constraint files and exceptions
+Port budgets                    equal: 355 ps in and out on ``s_axis``, 445 ps on ``m_axis``,
+                                2.0 ns on APB, counted from the mean clock arrival
+Mean clock arrival              within 5 ps at SS and FF (section 12.2)
+Hand-off constraints            equal but the registers named by ``-reference_pin``
+==============================  ===============================================================
+
+12.2 Release 1.3's own figures
+------------------------------
+
+The following table gives release 1.3's figures from sign-off run 48 and
+the project's checks on its parasitics (``make checks-lp``).
+
+==========================================  ==============================
+Figure                                      Release 1.3
+==========================================  ==============================
+Power on the workload at TT                 75.8 mW (release 1.2: 93.3 mW),
+                                            of it 42.6 mW in the memories
+Leakage at TT                               1.03 mW (release 1.2: 1.02 mW)
+Mean ``clk`` arrival at the registers, SS   265.4 ps (release 1.2: 266.8)
+Mean ``clk`` arrival at the registers, FF   176.2 ps (release 1.2: 179.0)
+``clk`` arrival at the registers, SS        255.2 to 279.6 ps
+``clk`` arrival at the memories, SS         236.9 to 249.5 ps
+``apb_clk`` arrival at the registers, SS    50.3 to 52.1 ps
+Static IR drop inside the block             1.71% on VDD, 1.82% on VSS
+SLVT share of cells                         16.87% (limit 35%)
+Starting utilization                        53.69% (54% +- 1 point)
+==========================================  ==============================
+
+The top that moves from release 1.2 to release 1.3 keeps the neighbours'
+clock at 266.8 ps (SS) and 179.0 ps (FF) after the ``clk`` pin. Release
+1.3's registers are then clocked 1.4 ps (SS) and 2.8 ps (FF) earlier on
+average, so its input paths lose that much setup and gain that much hold
+against the budgets of section 2, and its output paths the other way
+round. Its Liberty models are new: against release 1.2, 129 tables at SS
+and 143 at FF moved by more than 1 ps (``make report-liberty-arcs`` under
+``make signoff``), so the top is timed again with them. The power for the
+top's own budget and IR analysis is that of the table.
+Its saving rests on the kit's memory view, which charges clock energy on
+every edge (``doc/release_1.3.rst``, section 3), so with compiled
+memories that gate their own clock the top should budget nearer release
+1.2's figure.

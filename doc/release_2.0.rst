@@ -43,7 +43,7 @@ Hand-off constraints      ``handoff/release_2.0/mvr.sdc``        ``make fast-han
 GDS, netlist, parasitics  ``build/mvr_fast/handoff/``            ``make fast-handoff``
 Flow of the grade         ``flow/fast.mk``,                      written
                           ``flow/fast_settings.tcl``,
-                          ``flow/fast_design.py``
+                          ``flow/copy_design.py``
 Sign-off configuration    ``signoff/mvr_fast.toml``              written, with the locked
                                                                  ``signoff/mvr_fast.limits.toml``
 Picture                   ``doc/mvr_layout_2.0.png``             ``make fast-picture-final``

@@ -36,7 +36,9 @@ metal-only ECO with the spare cells of release 1.1 (section 10.2). What this
 document marks as from release 1.1 also holds for release 1.2, and whatever
 it does not mark holds for all three releases. Release 2.0 is a second
 grade of release 1.2, built again from the same RTL and closed at 1.2 GHz
-(0.833 ns), and section 11 gives what differs for it.
+(0.833 ns), and section 11 gives what differs for it. Release 1.3 is a
+low-power build of release 1.2 at 1.125 GHz, built again from the 1.2 RTL
+with a power patch, and section 12 gives what differs for it.
 
 1.1 Parameters
 --------------
@@ -1056,3 +1058,201 @@ abstract, and its mean clock arrival is held to 1.2's. Its ports behave as
 those of release 1.2 bit for bit, with the same cycles a tile. Its timing
 views, power and SLVT share are its own (``doc/integration.rst``,
 section 8).
+
+12. Release 1.3, the low-power build of 1.2
+===========================================
+
+Release 1.3 cuts the power of release 1.2 on the workload at 1.125 GHz
+(889 ps) from 93.33 mW to at most 84.0 mW, 90% of it, and is a drop-in for
+release 1.2: the function of release 1.2 at the ports bit for bit, the same
+cycles a tile, the same outline, pins and pin order, and the same mean
+clock arrival at the registers. It is a new implementation from RTL: a
+power patch on the 1.2 sources, then synthesis, placement, clock tree and
+routing on the 1.2 floorplan. Releases 1.0, 1.1, 1.2 and 2.0 stay as
+released.
+
+12.1 Targets
+------------
+
+The limits of release 1.3 are ``signoff/mvr_lp.limits.toml``: every limit
+of release 1.2 and a goal on ``power_mw``. The following table gives what
+changes against release 1.2.
+
+=====================================  ========================  ============================
+Item                                   Release 1.2               Release 1.3
+=====================================  ========================  ============================
+Power on the workload at TT            93.33 mW (run 31)         at most 84.0 mW
+Mean clock arrival at the registers    266.8 ps SS, 179.0 ps FF  within 5 ps of release 1.2's
+Outline, pins and pin order            section 9                 those of the rebuilt 1.2
+=====================================  ========================  ============================
+
+Power is sign-off's ``power_mw``: the final netlist with its parasitics, at
+TT, on the activity of the bench's workload run over the whole run, plus
+the power stated for each memory (8 mW for a candidate memory and 3 mW for
+each other). The stated part, 31.0 mW, does not change.
+
+12.2 Where the power goes
+-------------------------
+
+``checks/power_groups.py`` sorts sign-off's power report by instance
+(``power/instances.tsv``) into groups: the memories' own views, registers by
+the unit in their name, combinational cells by the unit of the registers,
+memory pins and ports that they reach, and the clock buffers and gates on
+the clock nets. The groups add up to ``power_mw`` within 0.01 mW, or the
+script fails. The following table gives release 1.2 on the workload (the
+sign-off layout of run 31, ``make report-power-groups``).
+
+==============================  =======  ==========================================
+Group                           mW       Note
+==============================  =======  ==========================================
+Stated memory power             31.00    fixed
+Memory views, clock pin         21.18    7 x 3.03 mW, 1.345 pJ on every edge
+Memory views, other pins        1.17     leakage 0.90 mW
+Registers, ``u_cost``           7.29     3,736 flops, 2,304 of them the delay line
+Registers, lanes                3.36     1,744 flops
+Registers, other units          3.82     ``u_stream_out`` 0.88, ``u_decide`` 0.63
+Logic, lanes                    10.40
+Logic, ``u_cost``               2.66
+Logic, ``u_decide``             0.83     the decision unit's data cost and sums
+Logic, other                    2.35
+Clock buffers                   8.77     827 cells
+Clock gates                     0.51     233 ICGs
+Total                           93.33    leakage 1.02 mW
+==============================  =======  ==========================================
+
+The 9.3 mW to find are 15% of the 62.3 mW that the design can change. The
+memory clock pins are a third of that, because the memory view charges its
+clock energy on every edge, with or without an access.
+
+12.3 Levers
+-----------
+
+Each lever was sized from the 1.2 power report by instance before it was
+made (``checks/power_levers.py``, ``make report-power-levers``), and its
+saving was measured on the release 1.3 layout by the same groups. The
+following table gives both. The estimate counts the lever's own registers
+and memory pins and the clock buffers behind its gates.
+
+=====================================  ============  ==============================================
+Lever                                  Estimate      Measured (groups that moved)
+=====================================  ============  ==============================================
+Memory clock gates                     10.74 mW      10.66 mW on the memory clock pins
+Source delay line as a ring            4.01 mW       1.84 mW on ``u_cost`` registers and logic
+Output buffer gated by entry           0.84 mW       0.78 mW on ``u_stream_out``
+Decision unit gated by stage,          1.36 mW       1.21 mW on ``u_decide``
+operand isolation
+Clock tree (all of the above)                        2.30 mW on clock buffers, 0.08 mW on gates
+=====================================  ============  ==============================================
+
+The measured savings come to 17.55 mW, from 93.33 to 75.78 mW
+(``runs/014_release_1.3.rst``). The ring saves less than its estimate in
+its own groups, because its select adds 0.44 mW of logic, while the clock
+buffers that it frees count in the clock row.
+
+12.4 Memory clock gates
+-----------------------
+
+Each memory wrapper clocks its macro through its own clock gate
+(``mvr_clock_gate``), enabled by the memory's ``ce``, so the macro gets an
+edge only in a cycle with an access. The gate's test enable is ``scan_en``,
+so every memory is clocked in shift mode. On the workload the memories are
+enabled in these shares of the cycles: W and E 0.69, N 0.50, S 0.49, the
+candidate memories 0.51 each and the edge memory 0.10 (sign-off's activity
+of run 31).
+
+The stall holds every core enable (section 5.4), the message and edge
+memories' ``ce`` among them, so in a stalled cycle those memories get no
+edge and keep ``rd_out``. The loader is not on the stall, and a candidate
+memory's ``ce`` is the core's read or the loader's write. A down pass's
+row-7 read of the next tile's block, a stall in the next cycle and a loader
+write in that cycle therefore change ``rd_out`` during the stall. The hold
+register takes ``rd_out`` in the first stall cycle, before that write's
+edge, as in release 1.2, so the capture takes the right word on resume.
+
+The layout keeps each memory's clock pin buffer after the gate: the tree
+drives a tap buffer, the tap buffer the gate, and the gate the pin buffer
+beside the clock pin (section 12.7). The gate's enable comes from the
+sequencer's and the loader's registers, and meets its setup at SS with the
+slack given in the release note.
+
+12.5 Source delay line
+----------------------
+
+In release 1.2 the source delay line shifted nine words of 256 bits on
+every advance. Its taps are ``line[7]`` (the data cost and the decision
+unit's fields), ``line[8]`` (the source products) and ``line[9]`` (the
+decision word). In release 1.3 the taps stay plain registers, and the six
+words ahead of them form a ring. A one-hot pointer, reset with the core,
+names the entry that passes its word to ``line[7]`` and takes the
+capture's in the same advance, so each entry is clocked once in six
+advances, through a clock gate of its own for each candidate. The select is
+an AND-OR of the six entries in front of ``line[7]``, so no select enters
+the paths from the taps. An 8-entry ring could not serve ``line[9]``
+(design review, P3). In the first placed run of release 1.3 the cost unit's
+internal class had +45.3 ps of setup slack at SS and the path into the
+decision unit's data cost +77.1 ps, against +29.9 and +59.0 ps in release
+1.2.
+
+12.6 Registers that load without use
+------------------------------------
+
+The output buffer (``u_stream_out``) clocks each of its eight entries only
+in the cycle that writes it, and its skid word only on a pop, since the
+skid word is read only after a pop sets ``skid_valid``. The decision unit
+clocks its data cost, its sums and its output word only while a decision
+block is in that stage (``decision_1`` to ``decision_3`` with
+``advance``), and the inputs of its data cost are held at zero outside
+decision slots by four copies of ``decision_1``, one a pair of candidates.
+The gates follow the unit's own pipeline, never the pass, because a tile's
+last blocks leave up to four cycles after its decision pass (design review,
+P5). A stall holds every stage as in release 1.2, so a beat not yet taken
+stays. The port values, the override count and the cycles a tile do not
+change.
+
+12.7 Clock tree
+---------------
+
+The tree is built as in section 9.9 with the same settings. The memory
+clock pins come off the tree before it is built, as in release 1.2, and
+each memory's clock gate comes off with them. Once the tree stands, each
+memory gets a tap buffer on the tree, which drives its clock gate, and the
+gate drives the pin buffer beside the clock pin. The tap climbs towards the
+root until the memory's clock comes no later than that of the earliest
+register that feeds it. The tree's power was reviewed as a lever. A leaf
+slew aim of 48 ps in place of 37.5 ps took the tree from 817 to 715
+buffers, but the global route then overflowed on three gcell edges at the
+south message memory's pin edge, and holding the slew at every tree pin to
+60 ps at SS took 1,180 buffers and 334 ps of insertion. Neither was taken
+(``runs/014_release_1.3.rst``).
+
+12.8 Sources and proofs
+-----------------------
+
+The power patch is ``lp/power.patch``. It touches ``rtl/`` only and is
+applied to a copy of the sources in ``build/mvr_lp/src`` after the 1.1 and
+1.2 patches (``flow/lp.mk``). The build writes the copy's ``design.json``
+at 889 ps with every file of the patched RTL, and the locked bench runs
+unchanged on the copy. ``make lp-proofs`` proves the patched copy equal to
+the 1.2 copy at the ports of ``mvr``, with ``scan_en`` held at 0: the top
+register by register with the changed units and the memory wrappers as
+black boxes, so that the new memory clock gates sit inside the boxes, the
+output buffer from reset, and the ring against the 1.2 delay line and the
+gated decision unit against 1.2's by induction from reset. Each memory
+wrapper is proved on the memory models, with the model's X after an edge
+without an access taken as free. Registers whose value differs from
+release 1.2 when they are not read are listed with their conditions and
+the reason that no output sees them (``tools/eqcheck/lp_unread.txt``).
+The proofs leave out the first nine advances after a core reset, in which
+the ring's words are not 1.2's, and the data cost and products of the cost
+unit, which are 1.2's text on registers that the ring proof holds equal
+(``tools/README.rst``, section 3.8).
+
+12.9 What the integrator sees
+-----------------------------
+
+Release 1.3 is a drop-in for release 1.2. Its outline, pin shapes and pin
+order equal those of the rebuilt 1.2 layout (sign-off's ``frozen`` check
+with ``pins``, ``pin_order`` and ``outline``), its abstract and pin order
+equal the 1.2 views byte for byte, and its mean clock arrival is held to
+1.2's. Its timing views, power and SLVT share are its own
+(``doc/integration.rst``, section 12).

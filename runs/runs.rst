@@ -56,6 +56,18 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 37     2.0 sign-off  47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
 38     2.0 sign-off  47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
 39     all levels    47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
+40     1.3 placement 44,702      +25.9     0          +17.7     n/a       n/a    7,875.0     ``014_release_1.3.rst``
+41     1.3 sign-off  44,702      +33.2     0          +5.4      0         0      8,252.7     ``014_release_1.3.rst``
+42     1.3 sign-off  44,702      +35.5     0          +3.5      0         0      8,205.9     ``014_release_1.3.rst``
+43     1.3 route     44,702      n/a       n/a        n/a       2 edges   n/a    n/a         ``014_release_1.3.rst``
+44     1.3 route     44,702      n/a       n/a        n/a       3 edges   n/a    n/a         ``014_release_1.3.rst``
+45     1.3 ECO       44,702      +20.6     0          +9.6      0         0      n/a         ``014_release_1.3.rst``
+46     1.3 ECO       44,702      +26.4     0          +9.3      0         0      n/a         ``014_release_1.3.rst``
+47     1.3 tree      44,702      +27.7     0          n/a       n/a       n/a    n/a         ``014_release_1.3.rst``
+48     1.3 sign-off  44,702      +35.5     0          +3.5      0         0      8,205.9     ``014_release_1.3.rst``
+49     1.3 sign-off  44,702      +35.5     0          +3.5      0         0      8,205.9     ``014_release_1.3.rst``
+50     all levels    44,702      +35.5     0          +3.5      0         0      8,205.9     ``014_release_1.3.rst``
+51     1.3 proofs    44,702      n/a       n/a        n/a       n/a       n/a    n/a         ``014_release_1.3.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 
 Hold before the clock tree is shown for reference only, since the tree and
@@ -88,7 +100,17 @@ first and second routed layouts, which failed only the record check. 37
 recorded the ``mvr-fast`` figures, 38 was the release run, and 39 was
 ``make signoff`` from a fresh clone, which signs off all four releases
 (its row gives the grade's figures). Their timing is at 833 ps, and their
-cell count is sign-off's count of the grade's synthesis.
+cell count is sign-off's count of the grade's synthesis. Runs 40 to 51 are runs
+of release 1.3, the low-power build of 1.2 (``signoff/mvr_lp.toml``): 40
+is its first placed layout, with ideal clocks, 41 and 42 are trial
+sign-offs of its first and second routed layouts, and 43 to 47 are trials
+of the clock tree, each stopped at the stage named (global route, the ECO
+stage or the tree) and judged there. 48 recorded the ``mvr-lp`` figures,
+49 was the release run, and 50 was ``make signoff`` from a fresh clone,
+which signs off all five releases (its row gives the 1.3 figures), and
+51 ran the proofs against 1.2 from a fresh clone. The
+placer's overflow of run 40 was not kept, since the placement of run 42
+wrote over its log.
 
 2. Size
 =======

@@ -5,39 +5,69 @@ converter. It smooths the motion estimator's eight candidate vectors per
 8x8-pixel block by min-sum belief propagation over tiles of 32 x 8 blocks,
 three iterations of four sweeps and a decision pass, one message per cycle.
 It is one flat ASAP7 hard macro of 212.22 x 142.83 um with seven SRAM
-macros, in two grades of the same RTL: release 2.0 closed at 1.2 GHz
-(0.833 ns) and release 1.2 at 1.125 GHz (0.889 ns), both at SS, 0.63 V,
-100 C.
+macros, in three products built from the same function: release 2.0
+closed at 1.2 GHz (0.833 ns), release 1.3, the low-power build at
+1.125 GHz (0.889 ns), and release 1.2 at 1.125 GHz, all at SS, 0.63 V,
+100 C. All three have the same outline, abstract and pin order, so a top
+can take any of them.
 
-![Layout of mvr release 2.0](doc/mvr_layout_2.0.png)
+| Product | Release | Commit | Clock | Power on the workload |
+|---|---|---|---|---|
+| 1.2 GHz grade | 2.0 | `3556806` | 833 ps | 100.5 mW |
+| Low-power build | 1.3 | `ddb195f` | 889 ps | 75.8 mW |
+| 1.125 GHz build | 1.2 | `c4cce45` | 889 ps | 93.3 mW |
 
-The picture shows the final layout of release 2.0: the seven memories by
+![Layout of mvr release 1.3](doc/mvr_layout_1.3.png)
+
+The picture shows the final layout of release 1.3: the seven memories by
 name (blue), the standard-cell rows (grey), the registers of each unit in
 its colour, the clock trunk from the `clk` pin at the southwest corner to
 the tree's root (yellow) and the clock tree down to the leaf buffers
 (red). Other signal routing is left out. It is made by `make
-fast-picture-final`. The pictures of releases 1.2, 1.1 and 1.0 are
-`doc/mvr_layout_1.2.png` (with `doc/mvr_layout_1.2_detail.png`),
-`doc/mvr_layout_1.1.png` and `doc/mvr_layout.png`.
+lp-picture-final`. The pictures of releases 2.0, 1.2, 1.1 and 1.0 are
+`doc/mvr_layout_2.0.png`, `doc/mvr_layout_1.2.png` (with
+`doc/mvr_layout_1.2_detail.png`), `doc/mvr_layout_1.1.png` and
+`doc/mvr_layout.png`.
+
+## Release 1.3, the low-power build
+
+Release 1.3 is commit `ddb195f`. It takes 75.8 mW on the workload
+at TT, against 93.3 mW for release 1.2 and the goal of at most 84.0 mW.
+It is the 1.2 RTL with a power patch (`lp/power.patch`), built again from
+synthesis to routing at 889 ps on the 1.2 floorplan (`flow/lp.mk`): each
+memory is clocked through its own clock gate only in a cycle with an
+access, six words of the source delay line form a ring clocked once in six
+advances, and the output buffer and the decision unit clock their
+registers only when they load. `make lp-proofs` proves the patched RTL
+equal to release 1.2's at the ports, with the equivalence checker and, for
+the ring and the decision unit, by induction. It is a
+drop-in for release 1.2: the outline, the abstract and the pin order equal
+those of 1.2 byte for byte, and the mean clock arrival at the registers
+lies within 2.8 ps of 1.2's (the limit is 5 ps). On its layout, sign-off
+run 48 (`signoff run signoff/mvr_lp.toml --record`) ended in SIGNOFF PASS
+and wrote the `mvr-lp` rows of `runs/signoff.csv`, and run 49
+(`--release`) on commit `9a39944` ended in SIGNOFF PASS with nothing open.
+`make signoff` from a fresh clone of `2f99ca7` (the release commit
+but the proofs, which change no layout or sign-off input), with an empty
+environment and `build/` a link to an empty folder (run 50), rebuilt and
+signed off releases 1.0, 1.1, 1.2, 2.0 and 1.3, each SIGNOFF PASS, with
+every project check passing and every final DEF equal to its committed
+SHA-256, in 170 minutes, and the proofs passed in a fresh clone of
+`ddb195f` (run 51). The release note, with the power by group of 1.2 and 1.3
+and the path classes of both, is `doc/release_1.3.rst`, and the runs are
+recorded in `runs/014_release_1.3.rst`.
 
 ## Release 2.0, the 1.2 GHz grade
 
 Release 2.0 is commit `3556806`. It is the 1.2 RTL built again from
 synthesis to routing at 833 ps (`flow/fast.mk`), with no RTL change, for
 SoCs that run the converter's core clock at 1.2 GHz. It is a drop-in for
-release 1.2: the outline, the abstract and the pin order equal those of
-1.2 byte for byte, and the mean clock arrival at the registers lies
-within 2.8 ps of 1.2's (the limit is 5 ps). On its layout, sign-off run 37
-(`signoff run signoff/mvr_fast.toml --record`) ended in SIGNOFF PASS and
-wrote the `mvr-fast` rows of `runs/signoff.csv`, and run 38 (`--release`)
-ended in SIGNOFF PASS with nothing open. `make signoff` from a fresh clone
-of the same commit, with an empty environment and `build/` a link to an
-empty folder (run 39), rebuilt releases 1.0, 1.1 and 1.2 and then the
-grade, and ended in SIGNOFF PASS on all four with every project check
-passing, in 136 minutes; its four final DEFs and the grade's views are
-byte for byte those of the working build. The release note, with the path
-classes of both grades, is `doc/release_2.0.rst`, and the runs are
-recorded in `runs/013_release_2.0.rst`.
+release 1.2 in the same way. On its layout, sign-off run 37 recorded its
+figures and run 38 (`--release`) ended in SIGNOFF PASS with nothing open,
+and `make signoff` from a fresh clone of the same commit (run 39) ended in
+SIGNOFF PASS on releases 1.0 to 2.0 in 136 minutes. The release note is
+`doc/release_2.0.rst`, and the runs are recorded in
+`runs/013_release_2.0.rst`.
 
 ## Release 1.2, the 1.125 GHz grade
 
@@ -70,61 +100,75 @@ signoff` still rebuilds both and signs them off as released before release
 
 ## Targets and results
 
-The following table gives every target of the 1.2 GHz grade against its
-measured figure, from the recorded run 37 on commit `3556806` and the
-project's checks on the same layout (`make checks-fast`, on the
-parasitics of run 36, whose figures equal run 37's), with release 1.2's
-figure (run 31, commit `c4cce45`) beside it. The limits are those of
-both grades but the period. The release run 38 gave the same figures.
+The following table gives every target of release 1.3 against its
+measured figure, from the recorded run 48 on commit `9a39944` and the
+project's checks on its parasitics (`make checks-lp`), with release 1.2's
+figure (run 31, commit `c4cce45`) beside it. The limits of both are the
+same but the power goal. The release run 49 gave the same figures. The
+1.2 GHz grade's table
+is in `doc/release_2.0.rst`.
 
-| Target | Limit | Release 2.0 (833 ps) | Release 1.2 (889 ps) | Source |
+| Target | Limit | Release 1.3 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | slack 0 or more | +25.7 ps (func, SS) | +25.7 ps | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack 0 or more | +21.7 ps at SS, +9.4 ps at FF | +26.3, +6.8 ps | sign-off `slack` |
-| Clock insertion delay | at most 350 ps | 269 ps mean (sign-off), 284 ps at the latest register (own check, SS) | 267, 288 ps | sign-off `clocks`, `make check-clock` |
-| Mean clock arrival against 1.2 | within 5 ps at SS and FF | +2.5 ps at SS (269.3 ps), +2.8 ps at FF (181.8 ps) | 266.8, 179.0 ps | `make check-clock` |
-| Clock skew | at most 80 ps | 24.4 ps at the registers, 59.0 ps with the memories (own check, SS) | 31.5, 72.9 ps | `make check-clock` |
-| Clock slew at the register clock pins | at most 60 ps at TT | 28.1 ps | 51.1 ps | sign-off `clocks` |
-| SLVT share of cells | at most 35% | 18.95% | 16.7% | `make check-vt` |
-| Static IR drop per rail | at most 3% | 1.54% (VDD), 1.48% (VSS) | 1.68%, 1.38% | sign-off `ir` |
+| Power on the workload at TT | 1.3: at most 84.0 mW | 75.78 mW | 93.33 mW | sign-off `power`, `goals` |
+| Setup at SS, 5% OCV, 27 ps uncertainty | slack 0 or more | +35.5 ps | +25.7 ps | sign-off `slack` |
+| Hold at SS and FF, 8 ps uncertainty | slack 0 or more | +19.8 ps at SS, +3.5 ps at FF | +26.3, +6.8 ps | sign-off `slack` |
+| Clock insertion delay | at most 350 ps | 265 ps mean (sign-off), 280 ps at the latest register (own check, SS) | 267, 288 ps | sign-off `clocks`, `make check-clock` |
+| Mean clock arrival against 1.2 | within 5 ps at SS and FF | -1.4 ps at SS (265.4 ps), -2.8 ps at FF (176.2 ps) | 266.8, 179.0 ps | `make check-clock` |
+| Clock skew | at most 80 ps | 24.4 ps at the registers, 42.7 ps with the memories (own check, SS) | 31.5, 72.9 ps | `make check-clock` |
+| Clock slew at the register clock pins | at most 60 ps at TT | 26.6 ps | 51.1 ps | sign-off `clocks` |
+| Clock slew at every tree pin at SS | the constraints' clock-path limit; they set none | 79.9 ps at a trunk buffer's input | 88.1 ps | `make check-clock` |
+| SLVT share of cells | at most 35% | 16.87% | 16.7% | `make check-vt` |
+| Static IR drop per rail | at most 3% | 1.71% (VDD), 1.82% (VSS) | 1.68%, 1.38% | sign-off `ir` |
 | Throughput, no backpressure | at most 3,400 cycles a tile | 3,328 | 3,328 | bench `test=workload` |
 | Stalled run matches unstalled | bit for bit, 3,400 cycles a tile plus stalls | matched, 3,344 net | matched, 3,344 | bench `test=stalls` |
+| Function against 1.2 | equal at the ports | proved equal | | `make lp-proofs` |
 | Override count | exact against the model in all 12 runs | matched, 0 at lambda 0 and 215 at lambda 255 | matched, 0 and 215 | bench, all runs |
-| Framing-error count | saturates at 255, exact against the model | matched at 6, 254 and four reads of 255 | matched | bench `test=malformed` |
+| Framing-error count | saturates at 255, exact against the model | matched | matched | bench `test=malformed` |
 | Outline | die at most 30,312 um2 | 30,311 um2 (212.22 x 142.83 um) | 30,311 um2 | sign-off `goals` |
 | Pins, pin order, outline against 1.2 | unchanged | unchanged; LEF and pin order equal byte for byte | | sign-off `frozen` |
-| Starting utilization | 2.0: at most 55.0%; 1.2: 54% +- 1 | 54.38% | 53.80% | `make check-utilization` |
+| Starting utilization | 54% +- 1 point | 53.69% | 53.80% | `make check-utilization` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 98.7% | 100%, 98.7% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 100%, 95% | 100%, 95% | sign-off `mutants` |
-| Size | planned 50,000 cells | 47,384 synthesized (K = 8) | 45,917 | sign-off `size` |
+| Size | planned 50,000 cells | 44,702 synthesized (K = 8) | 45,917 | sign-off `size` |
 | Scan shift | all 16 chains | 16 chains pass | 16 chains pass | `make check-scan` |
 
-Power on the workload is 100.5 mW at TT at 1.2 GHz (release 1.2: 93.3 mW
-at 1.125 GHz), of which the memories take 57.0 mW. Every figure that rests
-on the SRAM macros' typical-only timing and power views is an estimate.
-Release 1.2's ECO figures (no cell added, removed, moved or resized, 23
-nets rerouted, M5 to M9 unchanged) are in `doc/release_1.2.rst`.
+Of release 1.3's 75.8 mW, the memories take 42.6 mW, 31.0 mW of it the
+power stated for them. The memory clock gates save 10.7 mW because the
+kit's memory view charges clock energy on every edge, enabled or not, so
+that saving and every figure that rests on the SRAM macros' typical-only
+timing and power views are estimates.
 
 ## Status
 
-Closed: release 2.0, the 1.2 GHz grade (runs 37 to 39), and release 1.2,
-the saturating framing-error count as a metal-only ECO on release 1.1
-(runs 31 to 33), with releases 1.1 and 1.0, which `make signoff` still
-rebuilds and signs off as released. On the 2.0 layout and on the 1.2
-layout the project's own checks pass (`make checks-fast`, `make
-checks-metal`): clock insertion, skew and tree slew on sign-off's
-parasitics, the grade's mean clock arrival against 1.2's, SLVT share,
-utilization, scan shift through all 16 chains, four-state control
-outputs, and the hand-off views against the signed-off layout (LEF, pin
-order, netlist, SPEF, SDC, both Liberty models and a top-level port-slack
-check). The RTL of 1.0, the 1.1 stage and the outline are frozen
-(specification, section 10). The changes of releases 1.1 and 1.2 are the
-patches `eco/overrides.patch` and `eco/saturate.patch`, applied to
-copies. The grade applies both and needs no RTL change of its own
-(specification, section 11.2).
+Closed: release 1.3, the low-power build (runs 48 to 51), release 2.0,
+the 1.2 GHz grade (runs 37 to 39), and release 1.2, the saturating
+framing-error count as a metal-only ECO on release 1.1 (runs 31 to 33),
+with releases 1.1 and 1.0, which `make signoff` still rebuilds and signs
+off as released. On the 1.3, 2.0 and 1.2 layouts the project's own checks
+pass (`make checks-lp`, `make checks-fast`, `make checks-metal`): clock
+insertion, skew and tree slew on sign-off's parasitics, the mean clock
+arrival against 1.2's, SLVT share, utilization, scan shift through all 16
+chains, four-state control outputs, and the hand-off views against the
+signed-off layout (LEF, pin order, netlist, SPEF, SDC, both Liberty models
+and a top-level port-slack check). `make signoff` compares each released
+final DEF with its SHA-256 in `signoff/released.sha256`. The RTL of 1.0,
+the 1.1 stage and the outline are frozen (specification, section 10). The
+changes of releases 1.1, 1.2 and 1.3 are the patches
+`eco/overrides.patch`, `eco/saturate.patch` and `lp/power.patch`, applied
+to copies. The grade applies the first two and needs no RTL change of its
+own (specification, section 11.2).
 
 Open, none of them a failing check:
 
+- Release 1.3's memory clock gates save 10.7 of its 17.5 mW because the
+  kit's memory view charges clock energy on every edge. A compiled memory
+  that gates its own clock would make the saving smaller.
+- Release 1.3's hold at FF is +3.5 ps on a scan path (1.2: +6.8 ps), and
+  its worst tree slew at SS is 79.9 ps at a trunk buffer's input. Holding
+  every tree pin to 60 ps at SS took 363 buffers and 52 ps of insertion
+  more in a trial, and fewer leaf buffers overflowed the global route, so
+  the tree of 1.2's flow stays (`runs/014_release_1.3.rst`).
 - The grade's worst setup slack is +25.7 ps at SS, from the cost unit's
   delay line into the decision unit's own data cost, so a later RTL change
   there starts with the same margin as in release 1.2.
@@ -156,7 +200,7 @@ Open, none of them a failing check:
 - The override count's bits 11 to 23 are never 1 in the bench, and its
   wrap is shown by the model's arithmetic only.
 - One control mutant (`u_seq.is_decision` stuck at 0 in the right-pass
-  decode) survives in all four releases. It makes the decision pass write
+  decode) survives in all five releases. It makes the decision pass write
   W at the word that it reads in the same cycle, which changes no output,
   so no port test can catch it. The RTL's assertion of one access per
   memory per cycle does.
@@ -173,7 +217,8 @@ The run records are in `runs/` (`runs/runs.rst` holds the table), the
 specification, interface and review in `doc/`, and the testbench and its
 runs in `tb/README.rst`. The integration owner works from
 `doc/integration.rst`, with the views of release 1.2 in `handoff/`,
-those of the 1.2 GHz grade in `handoff/release_2.0/`, and those of
+those of the 1.2 GHz grade in `handoff/release_2.0/`, those of the
+low-power release 1.3 in `handoff/release_1.3/`, and those of
 releases 1.1 and 1.0 in `handoff/release_1.1/` and `handoff/release_1.0/`. Of the 440 spare cells, 429 are left for later
 fixes, the 40 tie cells among them (`doc/integration.rst`, section 9).
 
@@ -183,24 +228,65 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks three times, each with its own output folder: on the RTL of release
-1.0 (`ci-sim`), on the patched copy of release 1.1 (`ci-sim-eco`) and on
-that of release 1.2 (`ci-sim-metal`), and the lock, design and bench
-checks on the grade's copy at 833 ps (`ci-sim-fast`). It then runs the 1.0
-flow from synthesis through placement with its checks (`ci-flow`), the
-equivalence check of the placed netlist against the RTL (`equiv`) and the
-early sign-off on the placed design (`early`), and the same three on the
-grade's flow at 833 ps (`ci-flow-fast`, `fast-equiv`, `fast-early`), and
-ends with a line `ci: N passed, N failed`. In a clean clone of `3556806`
-with an empty environment it passed all ten steps in 17 minutes 41
-seconds. `make signoff`
-rebuilds release 1.0 from the RTL to the hand-off views, runs its whole
-sign-off, the project's checks and the path report, then applies the ECO
-of release 1.1 (`flow/patch.mk`) and the metal-only ECO of release 1.2
-(`flow/metal.mk`) in turn, builds the 1.2 GHz grade from its RTL
-(`flow/fast.mk`), and runs the same on each layout, with the reports of
-the Liberty arcs that moved. Other targets: `make bench`, `make place`,
+It runs sixteen steps in seven chains, one for each release and three for
+release 1.3, and the chains run side by side. The steps of a chain run one
+after the other, each in a make of its own at the chain's thread count,
+and every step runs even after an earlier one has failed. The chain of
+release 1.0 runs the sign-off command's lock, design, bench, coverage and
+mutant checks on the RTL (`ci-sim`), the flow from synthesis through
+placement with its checks (`ci-flow`), the equivalence check of the placed
+netlist against the RTL (`equiv`) and the early sign-off on the placed
+design (`early`). The chains of releases 1.1 and 1.2 run the same RTL
+checks on their patched copies (`ci-sim-eco`, `ci-sim-metal`). The chain
+of the 1.2 GHz grade runs the lock, design and bench checks on its copy at
+833 ps (`ci-sim-fast`), then its own flow, equivalence check and early
+sign-off (`ci-flow-fast`, `fast-equiv`, `fast-early`). Release 1.3 runs
+the RTL checks with coverage and mutants on its patched copy in one chain
+(`ci-sim-lp`), its flow, equivalence check and early sign-off in another
+(`ci-flow-lp`, `lp-equiv`, `lp-early`), and its proofs against release 1.2
+in the third (`lp-proofs`), after the two patched copies that these read
+have been made once. Each step writes its log to `build/ci/STEP.log` and
+prints its wall time when it ends. The run then prints its whole time and
+a last line `ci: N passed, N failed`, and fails if any step failed.
+
+The following table gives the thread count and time of each step in a
+fresh clone of `ddb195f`, run as `.ci/run` in an empty environment with
+`build/` a link to an empty folder. It ran at the lowest priority
+(`nice -n 19`) beside the fresh-clone `make signoff` of run 50, so the
+times are longer than on an idle machine. All sixteen steps passed in
+1,121 s (18 minutes 41 seconds). The fifteen steps other than the proofs,
+in a fresh clone of `9a39944` on a machine with one other job, took 496 s,
+and the proofs alone took 753 s in run 51.
+
+| Chain | Step | Threads | Time (s) |
+|---|---|---|---|
+| 1.0 | `ci-sim` | 3 | 559 |
+| 1.0 | `ci-flow` | 3 | 94 |
+| 1.0 | `equiv` | 3 | 36 |
+| 1.0 | `early` | 3 | 248 |
+| 1.1 | `ci-sim-eco` | 2 | 728 |
+| 1.2 | `ci-sim-metal` | 2 | 723 |
+| 2.0 | `ci-sim-fast` | 2 | 75 |
+| 2.0 | `ci-flow-fast` | 8 (`FAST_THREADS`) | 103 |
+| 2.0 | `fast-equiv` | 8 (`FAST_THREADS`) | 45 |
+| 2.0 | `fast-early` | 2 | 526 |
+| 1.3 | `ci-sim-lp` | 2 | 754 |
+| 1.3 | `ci-flow-lp` | 8 (`LP_THREADS`) | 117 |
+| 1.3 | `lp-equiv` | 8 (`LP_THREADS`) | 54 |
+| 1.3 | `lp-early` | 2 | 566 |
+| 1.3 | `lp-proofs` | 4 | 1,108 |
+| before the chains | the 1.2 and 1.3 copies | 4 | 13 |
+
+`make signoff` rebuilds release 1.0 from the RTL to the hand-off views,
+runs its whole sign-off, the project's checks and the path report, then
+applies the ECO of release 1.1 (`flow/patch.mk`) and the metal-only ECO of
+release 1.2 (`flow/metal.mk`) in turn, builds the 1.2 GHz grade from its
+RTL (`flow/fast.mk`) and release 1.3 from its patched RTL (`flow/lp.mk`,
+with the proofs against 1.2), and runs the same on each layout, with the
+reports of the Liberty arcs that moved. Before each release is signed off, its
+rebuilt final DEF is compared with the SHA-256 sum in
+`signoff/released.sha256` (`make check-released`), and a difference or a
+missing DEF fails the run. Other targets: `make bench`, `make place`,
 `make handoff`, `make handoff-commit`, `make eco-layout`, `make
 eco-handoff-commit`, `make metal-layout`, `make metal-handoff-commit`,
 `make metal-bench`, `make fast-layout` (and `make fast-STAGE` for each
@@ -208,7 +294,11 @@ stage of the grade), `make fast-bench`, `make fast-handoff-commit`, `make
 fast-route-headroom`, `make checks`, `make checks-eco`, `make
 checks-metal`, `make checks-fast`, `make report-paths`, `make
 report-paths-eco`, `make report-paths-metal`, `make report-paths-fast`,
-`make report-free-area`, `make port-table`.
+`make report-free-area`, `make port-table`, `make check-released`,
+`make lp-layout` (and `make lp-STAGE` for each stage of release 1.3),
+`make lp-bench`, `make lp-proofs`, `make lp-handoff-commit`, `make
+checks-lp`, `make report-paths-lp`, `make report-power-groups`, `make
+report-power-levers`, `make report-gated-share`.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` (which also
