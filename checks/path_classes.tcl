@@ -16,7 +16,11 @@ set out_dir $::env(FLOW_BUILD)
 # A placed layout has no wires, and its nets are then estimated.
 set placed [expr {$spef eq "placement"}]
 
-foreach file [concat $layout [expr {$placed ? {} : $spef}] constraints/mvr_$mode.sdc] {
+# A release with constraint files of its own names their folder.
+set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
+set sdc     $sdc_dir/mvr_$mode.sdc
+
+foreach file [concat $layout [expr {$placed ? {} : $spef}] $sdc] {
     if {![file readable $file]} { error "cannot read $file" }
 }
 
@@ -52,7 +56,7 @@ if {[file extension $layout] eq ".odb"} {
 
 if {$placed} {
     # Before the tree the clocks are ideal, as in the placement stage.
-    read_sdc constraints/mvr_$mode.sdc
+    read_sdc $sdc
     source $platform/setRC.tcl
     set_operating_conditions -analysis_type on_chip_variation
     sta::set_recovery_removal_checks_enabled 1
@@ -65,7 +69,7 @@ if {$placed} {
     # reduced before them.
     read_spef $spef
     set ::clock_tree_built 1
-    read_sdc constraints/mvr_$mode.sdc
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
     set_operating_conditions -analysis_type on_chip_variation
     sta::set_recovery_removal_checks_enabled 1

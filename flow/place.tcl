@@ -15,7 +15,33 @@ set_dont_use $dont_use_cells
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# A release whose global route overflowed at a memory's pin edge keeps the
+# channel between two memories side by side free of logic in global
+# placement (place_channels: pairs of west and east memories). The soft
+# blockage leaves the channel's rows to the east memory's pin buffers,
+# which repair and legalisation may still place there.
+if {[info exists place_channels]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach pair $place_channels {
+        lassign [lmap name $pair { [$block findInst $name] getBBox }] west east
+        set region [list [expr {[$west xMax] / double($dbu)}] \
+                         [expr {max([$west yMin], [$east yMin]) / double($dbu)}] \
+                         [expr {[$east xMin] / double($dbu)}] \
+                         [expr {min([$west yMax], [$east yMax]) / double($dbu)}]]
+        create_blockage -region $region -soft
+        puts [format "place: soft blockage between %s and %s at %.2f %.2f %.2f %.2f um" {*}$pair {*}$region]
+    }
+}
+
+# A release whose global route then still overflowed among the logic also
+# places for routes (place_routability): the placer swells cells where its
+# estimate of the routes crowds.
+set place_options [list -timing_driven -density $place_density -random_seed $place_seed]
+if {[info exists place_routability] && $place_routability} {
+    lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 # ----------------------------------------------------------------------------
 # Scan chains
