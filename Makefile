@@ -18,6 +18,7 @@ include tools/fourstate.mk
 include eco/source.mk
 include flow/fast.mk
 include flow/lp.mk
+include flow/fast_lp.mk
 include tools/proofs.mk
 
 DESIGN    := mvr
@@ -142,12 +143,17 @@ SIGNOFF_THREADS ?= 8
 # of the targets that it does not measure
 SIGNOFF_BUILD := build/signoff/$(DESIGN)
 
-# The clock check and the path report read the parasitics of the sign-off
-# run, so that they measure on its extraction. Release 1.0 is signed off as
-# released, then release 1.1, the ECO on it, with the same checks on its
-# layout, and release 1.2 on 1.1. The 1.2 GHz grade follows, built again
-# from its RTL in build/mvr_fast (flow/fast.mk), and then release 1.3, the
-# low-power build of 1.2, in build/mvr_lp (flow/lp.mk).
+# Each release R has three targets: signoff-run-R compares its final DEF
+# with the committed sum and runs the whole sign-off, signoff-checks-R runs
+# the project's checks on its layout, and signoff-R runs both in turn. The
+# clock check and the path report read the parasitics of the sign-off run,
+# so that they measure on its extraction. Release 1.0 is signed off as
+# released, then release 1.1, the ECO on it, and release 1.2 on 1.1. The
+# 1.2 GHz grade (2.0) is built again from its RTL in build/mvr_fast
+# (flow/fast.mk), release 1.3, the low-power build of 1.2, in build/mvr_lp
+# (flow/lp.mk), and release 2.1, the low-power grade, in build/mvr_fast_lp
+# (flow/fast_lp.mk). A sign-off run of 2.0 or 1.3 reads the rebuilt 1.2 DEF
+# for its frozen check, and one of 2.1 the rebuilt 2.0 DEF.
 ECO_SIGNOFF_BUILD := build/signoff/mvr-eco
 
 ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
@@ -157,21 +163,29 @@ ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
               CHECK_CLOCK_SPEF_FF=$(ECO_SIGNOFF_BUILD)/parasitics/FF.spef \
               XCHECK_RTL="$(ECO_RTL) $(sort $(wildcard rtl/model/*.v))"
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 checks-eco report-paths-eco checks-metal report-paths-metal
+SIGNOFF_RELEASES := 1.0 1.1 1.2 2.0 1.3 2.1
 
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-1.3
+.PHONY: $(foreach release,$(SIGNOFF_RELEASES),signoff-$(release) signoff-run-$(release) signoff-checks-$(release)) \
+        checks-eco report-paths-eco checks-metal report-paths-metal
 
-signoff-1.0: handoff picture-final
+$(foreach release,$(SIGNOFF_RELEASES),signoff-$(release)): signoff-%: signoff-run-%
+	$(MAKE) --no-print-directory signoff-checks-$*
+
+signoff-run-1.0: handoff picture-final
 	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(FINAL)/mvr.def
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS)
+
+signoff-checks-1.0:
 	$(MAKE) --no-print-directory checks \
 	    CHECK_CLOCK_SPEF_SS=$(SIGNOFF_BUILD)/parasitics/SS.spef \
 	    CHECK_CLOCK_SPEF_FF=$(SIGNOFF_BUILD)/parasitics/FF.spef
 	$(MAKE) --no-print-directory report-paths
 
-signoff-1.1: eco-layout | signoff-1.0
+signoff-run-1.1: eco-layout
 	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(ECO_FINAL)/mvr.def
 	signoff run signoff/mvr_eco.toml -j $(SIGNOFF_THREADS)
+
+signoff-checks-1.1:
 	$(MAKE) --no-print-directory checks-eco
 	$(MAKE) --no-print-directory report-paths-eco
 	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_eco
@@ -194,9 +208,11 @@ METAL_CHECKS := CHECK_DESIGN_BUILD=$(METAL_BUILD) CHECK_BUILD=build/checks_metal
                 CHECK_CLOCK_SPEF_FF=$(METAL_SIGNOFF_BUILD)/parasitics/FF.spef \
                 XCHECK_RTL="$(METAL_RTL) $(sort $(wildcard rtl/model/*.v))"
 
-signoff-1.2: metal-layout | signoff-1.1
+signoff-run-1.2: metal-layout
 	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(METAL_FINAL)/mvr.def
 	signoff run signoff/mvr_metal.toml -j $(SIGNOFF_THREADS)
+
+signoff-checks-1.2:
 	$(MAKE) --no-print-directory checks-metal
 	$(MAKE) --no-print-directory report-paths-metal
 	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_metal \
@@ -208,12 +224,62 @@ checks-metal:
 report-paths-metal:
 	$(MAKE) --no-print-directory report-paths $(METAL_CHECKS)
 
-# The grade's recipe stands in flow/fast.mk, so its DEF is compared as a
-# prerequisite, once its layout is built.
-.PHONY: released-2.0
-signoff-2.0: released-2.0
-released-2.0: fast-layout
-	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(FAST_BUILD)/final/mvr.def
+# ----------------------------------------------------------------------------
+# make signoff: every release, in chains side by side
+# ----------------------------------------------------------------------------
+
+# The patched copies that several chains read are built once and then held
+# as they are in every step (make -o), since a copy is rewritten whole.
+SIGNOFF_SHARED := eco-source metal-source fast-source lp-source fast-lp-source
+
+# Two lanes build the layouts side by side, each flow at its released thread
+# count, on which its DEF depends: 1.0 and its ECOs at 4, and the three
+# builds from RTL at 8, one after another. That is 12 threads on the 15
+# cores. The sign-off runs follow, one at a time at SIGNOFF_THREADS (8),
+# each one's checks beside the next run at CHECK_THREADS (4) and the proofs
+# at their pinned 4, at most one such step at a time: 12 threads again.
+SIGNOFF_LANE_A := handoff picture-final eco-layout metal-layout
+SIGNOFF_LANE_B := fast-layout lp-layout fast-lp-layout
+
+SIGNOFF_LOG := build/signoff_log
+
+SIGNOFF_HOLD := $(addprefix -o ,$(SIGNOFF_SHARED))
+
+# One step in a make of its own, logged to $(SIGNOFF_LOG)/NAME.log, with its
+# outcome in NAME.result. $(1) name, $(2) make arguments
+define signoff_step
+started=$$(date +%s); result=passed; \
+$(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1 || result=failed; \
+echo $$result > $(SIGNOFF_LOG)/$(1).result; \
+echo "signoff step $(1) $$result in $$(( $$(date +%s) - started )) s"; \
+grep -h '^SIGNOFF \|: \(PASS\|FAIL\)\|: OK$$\|FAILED' $(SIGNOFF_LOG)/$(1).log | sed "s/^/    $(1): /"; \
+test $$result = passed
+endef
+
+# A step whose failure ends the chain: the layouts and each sign-off run.
+# A release's checks run in the background beside the next sign-off run,
+# and every step that has started is waited for before the verdict.
+signoff:
+	@rm -rf $(SIGNOFF_LOG)
+	@mkdir -p $(SIGNOFF_LOG)
+	@begin=$$(date +%s); \
+	{ $(call signoff_step,shared,$(SIGNOFF_SHARED)); } || exit 1; \
+	( $(call signoff_step,layouts-a,$(SIGNOFF_HOLD) $(SIGNOFF_LANE_A)) ) & lane_a=$$!; \
+	( $(call signoff_step,layouts-b,$(SIGNOFF_HOLD) $(SIGNOFF_LANE_B)) ) & lane_b=$$!; \
+	wait $$lane_a; status_a=$$?; wait $$lane_b; status_b=$$?; \
+	if [ $$status_a -ne 0 ] || [ $$status_b -ne 0 ]; then echo "signoff: a layout failed"; exit 1; fi; \
+	checks=""; failed=0; \
+	for release in $(SIGNOFF_RELEASES); do \
+	    { $(call signoff_step,run-$$release,$(SIGNOFF_HOLD) signoff-run-$$release); } || { failed=1; break; }; \
+	    if [ -n "$$checks" ]; then wait $$checks || failed=1; fi; \
+	    ( $(call signoff_step,checks-$$release,$(SIGNOFF_HOLD) signoff-checks-$$release) ) & checks=$$!; \
+	done; \
+	if [ -n "$$checks" ]; then wait $$checks || failed=1; fi; \
+	echo "signoff: $$(( $$(date +%s) - begin )) s in all"; \
+	passed=$$(cat $(SIGNOFF_LOG)/*.result | grep -cx passed); \
+	steps=$$(ls $(SIGNOFF_LOG)/*.result | wc -l); \
+	echo "signoff: $$passed of $$steps steps passed, $(words $(SIGNOFF_RELEASES)) releases"; \
+	test $$failed -eq 0 && test $$passed -eq $$(( 3 + 2 * $(words $(SIGNOFF_RELEASES)) ))
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -226,7 +292,10 @@ ci-sim:
 # One chain of steps for each release, in its own build folder, and three
 # for release 1.3, whose coverage and mutants, flow and early sign-off, and
 # proofs against 1.2 take about as long each. The chains run side by side,
-# and each runs its steps in order.
+# and each runs its steps in order. Release 2.1's copy equals 1.3's, so its
+# chain runs the design and the bench at 833 ps, the byte check against
+# the 1.3 copy and that check on a changed copy, then its flow through
+# placement, equivalence check and early sign-off.
 CI_1.0        := ci-sim ci-flow equiv early
 CI_1.1        := ci-sim-eco
 CI_1.2        := ci-sim-metal
@@ -234,14 +303,16 @@ CI_2.0        := ci-sim-fast ci-flow-fast fast-equiv fast-early
 CI_1.3        := ci-sim-lp
 CI_1.3_FLOW   := ci-flow-lp lp-equiv lp-early
 CI_1.3_PROOFS := lp-proofs
+CI_2.1        := ci-sim-fast-lp fast-lp-same-source fast-lp-same-source-mutant \
+                 ci-flow-fast-lp fast-lp-equiv fast-lp-early
 
-CI_CHAINS := 1.0 1.1 1.2 2.0 1.3 1.3_FLOW 1.3_PROOFS
+CI_CHAINS := 1.0 1.1 1.2 2.0 1.3 1.3_FLOW 1.3_PROOFS 2.1
 
 # Threads of every step in a chain. The proofs keep their own pinned 4
-# threads, and the flow and equivalence steps of 2.0 and 1.3 their pinned
-# 8, so CI places each as its release build does. The sum is 17 on the 15
-# cores of the CI machine, and 5 or 6 higher while one of those flow steps
-# runs.
+# threads, and the flow and equivalence steps of 2.0, 1.3 and 2.1 their
+# pinned 8, so CI places each as its release build does. The sum is 19 on
+# the 15 cores of the CI machine, and 5 or 6 higher while one of those flow
+# steps runs.
 CI_THREADS_1.0        := 3
 CI_THREADS_1.1        := 2
 CI_THREADS_1.2        := 2
@@ -249,12 +320,14 @@ CI_THREADS_2.0        := 2
 CI_THREADS_1.3        := 2
 CI_THREADS_1.3_FLOW   := 2
 CI_THREADS_1.3_PROOFS := 4
+CI_THREADS_2.1        := 2
 
 # Prerequisites of more than one chain, made once before the chains start
 # and then held as they are in every chain (make -o), because two makes
 # would both rewrite their content stamps. The 1.3 chains share the
-# patched copy, and the proofs read the 1.2 copy too.
-CI_SHARED         := metal-source lp-source
+# patched copy, the proofs read the 1.2 copy too, and 2.1's byte check
+# reads the 1.3 copy beside its own.
+CI_SHARED         := metal-source lp-source fast-lp-source
 CI_THREADS_SHARED := 4
 
 CI_LOG   := build/ci

@@ -117,10 +117,14 @@ FAST_CHECKS := CHECK_DESIGN_BUILD=$(FAST_BUILD) CHECK_BUILD=build/checks_fast \
                CHECK_CLOCK_SPEF_FF=$(FAST_SIGNOFF_BUILD)/parasitics/FF.spef \
                FLOW_SETTINGS=$(FAST_SETTINGS) MVR_CLK_PERIOD=$(FAST_PERIOD_PS)
 
-.PHONY: signoff-2.0 checks-fast report-paths-fast fast-handoff-commit
+.PHONY: checks-fast report-paths-fast fast-handoff-commit
 
-signoff-2.0: fast-layout | signoff-1.2
+# The frozen check of the sign-off run reads the rebuilt 1.2 DEF.
+signoff-run-2.0: fast-layout metal-layout
+	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(FAST_BUILD)/final/mvr.def
 	signoff run signoff/mvr_fast.toml -j $(SIGNOFF_THREADS)
+
+signoff-checks-2.0:
 	$(MAKE) --no-print-directory checks-fast
 	$(MAKE) --no-print-directory report-paths-fast
 	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_fast \

@@ -98,12 +98,16 @@ LP_CHECKS := CHECK_DESIGN_BUILD=$(LP_BUILD) CHECK_BUILD=build/checks_lp \
              CHECK_CLOCK_SPEF_FF=$(LP_SIGNOFF_BUILD)/parasitics/FF.spef \
              FLOW_SETTINGS=$(LP_SETTINGS) MVR_CLK_PERIOD=$(LP_PERIOD_PS)
 
-.PHONY: signoff-1.3 checks-lp report-paths-lp lp-handoff-commit
+.PHONY: checks-lp report-paths-lp lp-handoff-commit
 
-signoff-1.3: lp-layout | signoff-2.0
+# The frozen check of the sign-off run reads the rebuilt 1.2 DEF. The
+# proofs against 1.2 run with the checks.
+signoff-run-1.3: lp-layout metal-layout
 	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(LP_BUILD)/final/mvr.def
-	$(MAKE) --no-print-directory lp-proofs
 	signoff run signoff/mvr_lp.toml -j $(SIGNOFF_THREADS)
+
+signoff-checks-1.3:
+	$(MAKE) --no-print-directory lp-proofs
 	$(MAKE) --no-print-directory checks-lp
 	$(MAKE) --no-print-directory report-paths-lp
 	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_lp \
