@@ -188,8 +188,10 @@ report "pin sides" [expr {[llength $pin_faults] == 0}] \
 
 # The next scan input on a net, or the scan output port, through the
 # buffers and inverters that repair has put on the chain. A chain's last flop
-# also drives functional outputs, so only scan_out ports end a chain.
-proc chain_next {net {depth 6}} {
+# also drives functional outputs, so only scan_out ports end a chain. Up to
+# 12 levels: in release 2.1 placement's repair put seven between a cost
+# unit flop, whose output fans out to the lanes, and the next flop's SI.
+proc chain_next {net {depth 12}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
             return [list flop [$iterm getInst]]
