@@ -38,6 +38,8 @@ all: handoff picture
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when
 # one of them changes, so a stage is redone for new content, not a new date.
+# Each make writes the new stamp to a file of its own first, since make
+# signoff runs makes side by side that check the same stamps.
 STAMP_synth     := $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC)
 STAMP_floorplan := $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS)
 STAMP_scan      := $(BUILD)/floorplan.odb flow/scan_swap.tcl $(SETTINGS)
@@ -55,8 +57,8 @@ $(BUILD)/equiv.stamp:     $(BUILD)/place.v
 
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(BUILD)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(STAMP_$*); } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(STAMP_$*); } > $@.next.$$$$; \
+	    if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; fi
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -20,8 +20,8 @@ METAL_PATCH  := eco/saturate.patch
 # Content stamp of the inputs $(2) in build folder $(1)
 define source_stamp
 	@mkdir -p $(1)
-	@sha256sum $(2) > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@sha256sum $(2) > $@.next.$$$$; \
+	    if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; fi
 endef
 
 # Copy in source folder $(2) of build folder $(1), with the patches $(3)

@@ -159,6 +159,7 @@ signoff-run-2.1: fast-lp-layout fast-layout
 signoff-checks-2.1:
 	$(MAKE) --no-print-directory fast-lp-same-source
 	$(MAKE) --no-print-directory checks-fast-lp
+	$(MAKE) --no-print-directory fast-lp-clock-limit-mutant
 	$(MAKE) --no-print-directory report-paths-fast-lp
 	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_fast_lp \
 	    LIBERTY_OLD_VIEWS=handoff/release_2.0 LIBERTY_NEW_VIEWS=$(FAST_LP_BUILD)/handoff
@@ -177,7 +178,8 @@ fast-lp-handoff-commit: fast-lp-handoff
 
 # The clock check with 2.1's constraint files must fail on release 2.0's
 # layout and sign-off parasitics, whose trunk reaches 104.7 ps at SS (review
-# finding L2). It needs 2.0's sign-off run in build/signoff/mvr-fast.
+# finding L2). It needs 2.0's sign-off run in build/signoff/mvr-fast, which
+# make signoff has made before 2.1's checks.
 .PHONY: fast-lp-clock-limit-mutant
 fast-lp-clock-limit-mutant:
 	@mkdir -p build/checks_clock_limit_bad

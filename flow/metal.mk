@@ -40,8 +40,8 @@ $(METAL_BUILD)/handoff.stamp: $(METAL_FINAL)/mvr.odb $(METAL_FINAL)/mvr.gds
 $(addprefix $(METAL_BUILD)/,$(addsuffix .stamp,synth edit route finish gds handoff)): \
 $(METAL_BUILD)/%.stamp: FORCE
 	@mkdir -p $(METAL_BUILD)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(METAL_STAMP_$*); } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(METAL_STAMP_$*); } > $@.next.$$$$; \
+	    if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; fi
 
 # ----------------------------------------------------------------------------
 # Synthesis of the 1.2 RTL

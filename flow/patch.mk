@@ -59,8 +59,8 @@ $(ECO_BUILD)/handoff.stamp: $(ECO_FINAL)/mvr.odb $(ECO_FINAL)/mvr.gds
 $(addprefix $(ECO_BUILD)/,$(addsuffix .stamp,synth netlist edit repair route finish gds handoff)): \
 $(ECO_BUILD)/%.stamp: FORCE
 	@mkdir -p $(ECO_BUILD)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(ECO_STAMP_$*); } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(ECO_STAMP_$*); } > $@.next.$$$$; \
+	    if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; fi
 
 # ----------------------------------------------------------------------------
 # Patch netlist
