@@ -45,6 +45,22 @@ mvr-fast,setup_slack_ns,0.025675
 mvr-fast,synth_cells,47384
 mvr-fast,timed_endpoints,37916
 mvr-fast,wire_length_um,514071
+mvr-fast-lp,bench_overrides_lambda_0,0
+mvr-fast-lp,bench_overrides_lambda_255,215
+mvr-fast-lp,bench_tile_cycles,3328
+mvr-fast-lp,cell_area_um2,8438.64
+mvr-fast-lp,core_area_um2,28796.2
+mvr-fast-lp,die_area_um2,30311.4
+mvr-fast-lp,excepted_endpoints,1248
+mvr-fast-lp,exceptions,20
+mvr-fast-lp,hold_slack_ns,0.000868
+mvr-fast-lp,max_delays_ns,5.833
+mvr-fast-lp,period_ns,0.833
+mvr-fast-lp,power_mw,81.9527
+mvr-fast-lp,setup_slack_ns,0.03729
+mvr-fast-lp,synth_cells,46324
+mvr-fast-lp,timed_endpoints,37988
+mvr-fast-lp,wire_length_um,514807
 mvr-lp,bench_overrides_lambda_0,0
 mvr-lp,bench_overrides_lambda_255,215
 mvr-lp,bench_tile_cycles,3328
