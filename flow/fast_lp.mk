@@ -167,6 +167,43 @@ signoff-checks-2.1:
 checks-fast-lp:
 	$(MAKE) --no-print-directory checks $(FAST_LP_CHECKS) \
 	    XCHECK_RTL="$(sort $(wildcard $(FAST_LP_SOURCE)/rtl/*.v)) $(sort $(wildcard rtl/model/*.v))"
+	$(MAKE) --no-print-directory check-x-netlist-fast-lp
+	$(MAKE) --no-print-directory check-x-netlist-fast-lp-mutant
+
+# The four-state run of the control outputs (checks/xcheck_tb.sv) on 2.1's
+# final netlist with the memory models. The kit has cell models for RVT
+# only; the LVT and SLVT cells are the same logic under another suffix, so
+# their models are written from the RVT ones into the build folder.
+XNET_BUILD := build/checks_fast_lp/xcheck_netlist
+XNET_KIT   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+XNET_RVT   := $(addprefix $(XNET_KIT)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v \
+                  SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+XNET_CELLS := $(XNET_RVT) $(XNET_BUILD)/cells_L.v $(XNET_BUILD)/cells_SL.v
+
+$(XNET_BUILD)/cells_%.v: $(XNET_RVT)
+	@mkdir -p $(XNET_BUILD)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(XNET_RVT) > $@.next && mv $@.next $@
+
+.PHONY: check-x-netlist-fast-lp check-x-netlist-fast-lp-mutant
+
+check-x-netlist-fast-lp: $(XNET_BUILD)/cells_L.v $(XNET_BUILD)/cells_SL.v
+	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(XNET_BUILD)/final \
+	    XCHECK_RTL="$(FAST_LP_BUILD)/final/mvr.v $(sort $(wildcard rtl/model/*.v))" XCHECK_CELLS="$(XNET_CELLS)"
+
+# The same run must fail on a copy of the netlist whose m_axis_tvalid
+# output buffer drives another net, which leaves the port floating.
+check-x-netlist-fast-lp-mutant: $(XNET_BUILD)/cells_L.v $(XNET_BUILD)/cells_SL.v
+	sed 's/\.Y(m_axis_tvalid))/.Y(xcheck_cut_net))/' $(FAST_LP_BUILD)/final/mvr.v > $(XNET_BUILD)/mvr_cut.v
+	@if cmp -s $(FAST_LP_BUILD)/final/mvr.v $(XNET_BUILD)/mvr_cut.v; then \
+	    echo "check-x-netlist-fast-lp-mutant: FAIL (no driver of m_axis_tvalid found to cut)"; exit 1; fi
+	@if $(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(XNET_BUILD)/mutant \
+	        XCHECK_RTL="$(XNET_BUILD)/mvr_cut.v $(sort $(wildcard rtl/model/*.v))" XCHECK_CELLS="$(XNET_CELLS)" \
+	        > $(XNET_BUILD)/mutant.log 2>&1; then \
+	    echo "check-x-netlist-fast-lp-mutant: FAIL (the four-state run passed a floating output)"; exit 1; \
+	else \
+	    grep '^xcheck: ' $(XNET_BUILD)/mutant.log; \
+	    echo "check-x-netlist-fast-lp-mutant: PASS (the four-state run failed on the cut netlist)"; \
+	fi
 
 report-paths-fast-lp:
 	$(MAKE) --no-print-directory report-paths $(FAST_LP_CHECKS)
