@@ -647,3 +647,130 @@ clone (run 51, ``runs/014_release_1.3.rst``).
   ``stalls_seed2``) passed on the patched copy, at 3,319 and 3,344 cycles.
 - P5: the strip and workload runs of the locked bench passed on the
   patched copy.
+
+8. Release 2.1 review
+=====================
+
+The plan of release 2.1, the low-power 1.2 GHz grade (specification,
+section 13), had seven findings before its design work. The following
+table lists them in the same form. 2.1 sign-off names the checks of
+``signoff/mvr_fast_lp.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The arrival window was centred on 2.0, not on the integration
+       reference. Within 5 ps of 2.0's 269.3 and 181.8 ps, a 2.1 at
+       274.0 ps SS and 186.5 ps FF would pass yet sit 7.2 and 7.5 ps from
+       1.2's 266.8 and 179.0 ps, which the integration notes give the top
+       for every release, and the stream budgets count from that mean.
+     - high
+     - 2.1 is held within 5 ps of 1.2's reference, as 2.0 and 1.3 are
+       (``clock_mean_reference`` in the settings that 2.1's read).
+     - the project's clock check on sign-off's SS and FF parasitics
+   * - L2
+     - The clock slew limit would pass in the flow, fail at sign-off, and
+       go unseen in shift. The flow's extraction reads the trunk about
+       8 ps faster than sign-off's, sign-off's shift session holds
+       ``scan_en`` at 1 and passes no edge through the gates, and the
+       clock check read only the shared constraint files, where 2.0
+       (104.7 ps) would fail the limit.
+     - high
+     - The limit of 100 ps stands in 2.1's own func and shift files, the
+       tree is aimed at about 90 ps on the flow's figures, and ``make
+       signoff`` runs the clock check on 2.1's files and sign-off
+       parasitics with ``scan_en`` free in shift, failing on any tree pin
+       above 100 ps.
+     - that check, seen to fail on 2.0's parasitics
+       (``make fast-lp-clock-limit-mutant``)
+   * - L3
+     - The decision unit's isolation sits on 2.0's worst path.
+       ``u_cost`` to ``u_decide`` is +25.67 ps at SS in 2.0, and the patch
+       ANDs exactly those operands, while the plan budgeted from 1.3's
+       +58.9 ps. The fallback, isolation behind a register, would add a
+       register with no partner in 1.3 and fail a register-by-register
+       proof.
+     - high
+     - Budget from 2.0's slack; any timing patch is proved at the ports,
+       by induction where a register has no partner; the fallback leaves
+       the AND off that path.
+     - the first placed run at 833 ps with this class's worst slack
+   * - L4
+     - The 55.0% utilization ceiling was 2.0's, not 2.1's. It rests on
+       2.0's 2.6% global-route margin and assumes that added cells spread
+       like 2.0's, while the ring's gates and the memory gates land at the
+       memory pin edges, where 1.3's run 44 overflowed.
+     - medium
+     - 2.1's ceiling derived from its own global route by 2.0's headroom
+       method, capped at 55.0%.
+     - that derivation in 2.1's run record
+   * - L5
+     - The side-by-side ``make signoff`` chains were not independent: each
+       patched copy is rewritten whole, 1.3's proofs read the 1.2 copy,
+       and the released DEFs depend on their thread counts.
+     - medium
+     - Shared copies built once and held before the chains, flows at
+       their released thread counts, chains side by side only without
+       oversubscribing, and the time measured.
+     - ``make signoff`` from a fresh clone, with every released DEF equal
+       to its SHA-256 and its time recorded
+   * - L6
+     - CI would drop coverage and mutants once 2.1's RTL differs from
+       1.3's.
+     - medium
+     - With a timing patch, coverage, mutants and the proof against 1.3
+       run in CI in chains of their own; without one, CI holds the copy
+       equal to 1.3's byte for byte.
+     - the CI log
+   * - L7
+     - The first power lever named was already spent: 1.3's tree trials
+       rejected fewer leaf buffers and a tree-wide slew limit.
+     - low
+     - The trunk stage and any isolation change come out of the margin
+       first, and further levers are sized from 1.3's power report,
+       leaving out what those runs rejected.
+     - the release note's power by group against the forecast
+
+Each test of the table was run on the release 2.1 layout, in 2.1 sign-off
+runs 57 and 58, the project's checks on their parasitics and ``make
+signoff`` from a fresh clone (run 59, ``runs/015_release_2.1.rst``).
+
+- L1: the clock check on sign-off's parasitics gave a mean arrival at the
+  registers of 271.7 ps at SS and 180.9 ps at FF, +4.9 and +1.9 ps from
+  release 1.2's 266.8 and 179.0 ps, within the 5 ps.
+- L2: the clock check with 2.1's files judged every pin of ``clk``'s tree
+  in both modes, ``scan_en`` free in shift: 76.9 ps at SS and 59.6 ps at FF
+  at the worst, against 100 ps (the flow's extraction: 77.1 and 48.7 ps).
+  ``make fast-lp-clock-limit-mutant`` ran the same check with 2.1's files
+  on release 2.0's layout and sign-off parasitics, and it failed on one
+  pin in each mode and corner: 104.7 ps at SS and 102.6 ps at FF at
+  ``clk_trunk_111476/A``. ``make signoff`` runs both.
+- L3: the first placed run at 833 ps (run 52) gave the class into the
+  decision unit's data cost +56.77 ps with ideal clocks (2.0's first
+  placement: +64.51 ps), and sign-off's parasitics +63.41 ps (2.0:
+  +25.67 ps). No timing patch was made, and ``make fast-lp-same-source``
+  holds the copy equal to 1.3's.
+- L4: ``make fast-lp-route-headroom`` on 2.1's clock-tree database found
+  the first overflow at 0.21 of the tracks taken away, a margin of 1.27%
+  and a ceiling of 54.6% (specification, section 13.4); the starting
+  utilization is 54.30%, and the floorplan and utilization checks hold it.
+  Before that, three placements overflowed the route stage itself by one
+  track (runs 52 to 54), at the memories' pin edges and among the lanes.
+- L5: ``make signoff`` builds the shared copies once and holds them,
+  builds the layouts in two lanes (4 and 8 threads), runs the sign-off runs
+  one at a time at 8 threads with each release's checks at 4 beside the
+  next, and prints each step's time. Its time from a fresh clone is in run
+  59.
+- L6: no timing patch, so CI runs the byte check against the 1.3 copy
+  (``fast-lp-same-source``) and sees it fail on a changed copy
+  (``fast-lp-same-source-mutant``), beside 1.3's coverage, mutants and
+  proofs.
+- L7: power by group came to 81.95 mW against the forecast's 81.66 mW
+  (``doc/release_2.1.rst``, section 3), so no further lever was sized.

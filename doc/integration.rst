@@ -742,3 +742,84 @@ Its saving rests on the kit's memory view, which charges clock energy on
 every edge (``doc/release_1.3.rst``, section 3), so with compiled
 memories that gate their own clock the top should budget nearer release
 1.2's figure.
+
+13. The low-power 1.2 GHz grade (release 2.1)
+=============================================
+
+Release 2.1 is the low-power build of the 1.2 GHz grade: the RTL of
+release 1.3 built again at 833 ps on the 2.0 floorplan. It is a drop-in
+for release 2.0: the top changes nothing but the views it reads, which
+stand in ``handoff/release_2.1/``, and its power budget. A top at
+1.125 GHz may take it as well, as it may take 2.0. The release note is
+``doc/release_2.1.rst``.
+
+13.1 What equals release 2.0
+----------------------------
+
+The following table lists what the top sees of release 2.1 against release
+2.0.
+
+==============================  ===============================================================
+Item                            Release 2.1 against release 2.0
+==============================  ===============================================================
+Outline                         equal, 212.22 x 142.83 um (sign-off ``frozen``, ``outline``)
+Pins                            equal by shape (sign-off ``frozen``, ``pins``)
+Pin order                       equal (sign-off ``frozen``, ``pin_order``), and
+                                ``mvr_pins.txt`` equal byte for byte
+Abstract                        ``mvr.lef`` equal byte for byte, supply straps and
+                                blockages included
+Ports and registers             equal, bit for bit at the ports (``doc/interface.rst``); the
+                                RTL is release 1.3's, proved against the 1.2 RTL
+                                (``make lp-proofs``)
+Cycles a tile                   equal, 3,328 without backpressure
+Clock period and constraints    equal: 833 ps, 2.0's constraints and exceptions, and a
+                                clock-path slew limit of 100 ps on ``clk``
+Port budgets                    equal: 355 ps in and out on ``s_axis``, 445 ps on ``m_axis``,
+                                2.0 ns on APB, counted from the mean clock arrival
+Mean clock arrival              within 5 ps of release 1.2's at SS and FF, as 2.0's
+Hand-off constraints            equal but the registers named by ``-reference_pin`` and the
+                                line ``set_max_transition -clock_path 100`` on ``clk``
+==============================  ===============================================================
+
+13.2 Release 2.1's own figures
+------------------------------
+
+The following table gives release 2.1's figures from sign-off runs 57 and
+58 and the project's checks on their parasitics (``make checks-fast-lp``).
+
+==========================================  ==============================
+Figure                                      Release 2.1
+==========================================  ==============================
+Power on the workload at TT                 81.95 mW (release 2.0: 100.50 mW),
+                                            of it 45.58 mW in the memories
+Leakage at TT                               1.05 mW (release 2.0: 1.03 mW)
+Mean ``clk`` arrival at the registers, SS   271.7 ps (release 1.2: 266.8, 2.0: 269.3)
+Mean ``clk`` arrival at the registers, FF   180.9 ps (release 1.2: 179.0, 2.0: 181.8)
+``clk`` arrival at the registers, SS        259.9 to 290.7 ps
+``clk`` arrival at the memories, SS         232.4 to 252.0 ps
+``apb_clk`` arrival at the registers, SS    51.1 to 52.4 ps
+Worst slew on the ``clk`` tree              76.9 ps at SS, 59.6 ps at FF (limit 100 ps;
+                                            release 2.0: 104.7 ps at SS)
+Static IR drop inside the block             1.86% on VDD, 1.67% on VSS
+SLVT share of cells                         20.75% (limit 35%; release 2.0: 18.95%)
+Starting utilization                        54.30% (ceiling 54.6%)
+Hold at FF, worst                           +0.9 ps, ``scan_in[13]`` to its chain's first flop
+==========================================  ==============================
+
+The top that moves from release 2.0 to release 2.1 keeps the neighbours'
+clock at 266.8 ps (SS) and 179.0 ps (FF) after the ``clk`` pin. Release
+2.1's registers are clocked 2.4 ps later (SS) and 0.9 ps earlier (FF) on
+average than 2.0's, and 4.9 and 1.9 ps later than the reference, so its
+input paths gain that much setup and lose that much hold against the
+budgets of section 2, and its output paths the other way round. The
+worst hold in the block is a scan input: from ``scan_in[13]`` to its
+chain's first flop at +0.9 ps at FF, with the constraints' minimum input
+delay of 0 ps after the mean clock arrival, so the top's path to
+``scan_in[13]`` has 0.9 ps of hold to spare at that budget. Its Liberty models are new: against release 2.0, 201
+tables at SS and 207 at FF moved by more than 1 ps (``make
+report-liberty-arcs`` under ``make signoff``), so the top is timed again
+with them. Each model was written in a session of its own corner. The
+power for the top's own budget and IR analysis is that of the table. Its
+saving rests on the kit's memory view, which charges clock energy on every
+edge (``doc/release_2.1.rst``, section 3), so with compiled memories that
+gate their own clock the top should budget nearer release 2.0's figure.

@@ -1256,3 +1256,204 @@ with ``pins``, ``pin_order`` and ``outline``), its abstract and pin order
 equal the 1.2 views byte for byte, and its mean clock arrival is held to
 1.2's. Its timing views, power and SLVT share are its own
 (``doc/integration.rst``, section 12).
+
+13. Release 2.1, the low-power 1.2 GHz grade
+============================================
+
+Release 2.1 brings the power patch of release 1.3 to the 1.2 GHz grade, so
+that an SoC that runs the converter's core clock at 1.2 GHz (833 ps) keeps
+the block within the 84.0 mW that release 1.3 met at 1.125 GHz. It is a
+drop-in for release 2.0, and for releases 1.2 and 1.3: the function of
+release 1.2 at the ports bit for bit, the same cycles a tile, the same
+outline, pins and pin order, and the mean clock arrival at the registers
+within 5 ps of release 1.2's. It is a new implementation from RTL: the
+sources of release 1.3 (the 1.2 sources with ``lp/power.patch``), then
+synthesis, placement, clock tree and routing at 833 ps on the 2.0
+floorplan. Releases 1.0, 1.1, 1.2, 2.0 and 1.3 stay as released.
+
+13.1 Targets
+------------
+
+The limits of release 2.1 are ``signoff/mvr_fast_lp.limits.toml``: every
+limit of release 2.0 (section 11.1) and the goal on ``power_mw``, measured
+as for release 1.3 (section 12.1) over the whole workload run. The
+following table gives what changes against releases 2.0 and 1.3.
+
+=====================================  ========================  ========================  ============================
+Item                                   Release 2.0               Release 1.3               Release 2.1
+=====================================  ========================  ========================  ============================
+``clk`` in mode ``func``               0.833 ns                  0.889 ns                  0.833 ns
+Power on the workload at TT            100.50 mW (run 37)        75.78 mW (run 48)         at most 84.0 mW
+Stated memory power                    33.2 mW                   31.0 mW                   33.2 mW
+Clock-path slew on ``clk``             no limit                  no limit                  at most 100 ps (13.5)
+Mean clock arrival at the registers    266.8 ps SS, 179.0 ps FF  the same                  the same, within 5 ps
+Utilization                            at most 55.0%             54% +- 1 point            at most 54.6% (13.4)
+Outline, pins and pin order            those of rebuilt 1.2      those of rebuilt 1.2      those of rebuilt 2.0
+=====================================  ========================  ========================  ============================
+
+The mean arrival is held to release 1.2's, the integration notes'
+reference for every release, and not to 2.0's own (269.3 and 181.8 ps),
+since the top clocks the neighbours at that mean and the stream budgets
+count from it (design review, L1).
+
+13.2 Power forecast
+-------------------
+
+The forecast scales each group of release 1.3 (section 12.2, run 48) by
+the ratio of that group in release 2.0 (run 37) to the same group in
+release 1.2 (run 31), all three sorted by ``make report-power-groups``.
+The stated memory power is the locked 33.2 mW.
+
+===============================  =======  =======  =======  ==============
+Group (mW)                       1.2      2.0      1.3      2.1 forecast
+===============================  =======  =======  =======  ==============
+Stated memory power              31.000   33.200   31.000   33.200
+Memory views, clock pin          21.181   22.605   10.522   11.229
+Memory views, other pins         1.169    1.164    1.116    1.111
+Registers, ``u_cost``            7.289    7.845    5.010    5.392
+Registers, ``u_stream_out``      0.880    0.958    0.127    0.138
+Registers, ``u_decide``          0.626    0.644    0.121    0.124
+Registers, other units           5.675    6.032    5.693    6.051
+Logic, ``u_cost``                2.655    2.815    3.093    3.279
+Logic, ``u_decide``              0.826    0.863    0.119    0.124
+Logic, ``u_stream_out``          0.038    0.046    0.009    0.011
+Logic, lanes                     10.400   11.664   10.150   11.384
+Logic, other                     2.313    2.327    1.916    1.928
+Clock buffers                    8.769    9.788    6.472    7.224
+Clock gates                      0.509    0.545    0.432    0.463
+Total                            93.33    100.50   75.78    81.66
+===============================  =======  =======  =======  ==============
+
+The margin is 2.3 mW (2.8%). The trunk stage that the slew limit needs and
+any change to the decision unit's isolation come out of it first. The
+clock tree is not a lever: release 1.3's tree trials (runs 43 to 47) found
+that fewer leaf buffers overflowed the global route at a memory's pin
+edge, and 1.3's gates already stop the idle branches (design review, L7).
+
+13.3 Sources and proofs
+-----------------------
+
+The copy in ``build/mvr_fast_lp/src`` is the 1.2 sources with the 1.1 and
+1.2 patches, ``lp/power.patch`` and any patch in ``fast_lp/``, and its
+``design.json`` names every file of the copy with ``clk`` at 0.833 ns, so
+that the bench, the gate-level simulation and the power run at 833 ps
+(``flow/fast_lp.mk``). Release 2.1 needs no timing patch: the first placed
+layout at 833 ps met every path class (13.6), so ``fast_lp/`` holds none,
+and its RTL is that of release 1.3. ``make fast-lp-same-source``
+(``checks/same_source.py``) holds every file of the copy equal to the 1.3
+copy's byte for byte, and its ``design.json`` equal to 1.3's but for the
+folder its paths lead into and the period of ``clk``. It runs in CI and
+in ``make signoff``, and ``make fast-lp-same-source-mutant`` shows it
+failing on a copy with bit 15 of the override count tied low. The proofs
+of release 1.3 against release 1.2 (section 12.8) therefore hold for 2.1's
+RTL unchanged.
+
+A timing patch, had one been needed, would stand in ``fast_lp/`` after the
+power patch, touch ``rtl/`` only, take its reason from a path report, and be
+proved equal to the 1.3 copy at the ports, register by register where the
+registers pair and by induction where one has no partner. That proof, and
+coverage and mutants on the changed copy, would then run in CI in chains
+of their own (design review, L6). The fallback for the decision unit's
+data cost would leave its AND off that path, never add a register.
+
+13.4 Utilization ceiling
+------------------------
+
+2.1's synthesis gives 6,881.0 um2 of cells against 8,756.1 um2 of macros
+on the 2.0 core of 207.90 x 138.51 um, a starting utilization of 54.30%.
+The ceiling comes from 2.1's own global route by the method of release
+2.0 (section 11.4): ``make fast-lp-route-headroom`` repeats the global
+route on 2.1's clock-tree database with a larger share of every layer's
+tracks taken away, one session a share. The route stage takes 0.20.
+
+============  ===========================
+Share         Gcell edges over capacity
+============  ===========================
+0.20          0 (the route stage)
+0.21          2
+0.22          0
+0.23          4
+0.24          7
+0.25          3
+0.26          6
+============  ===========================
+
+The first overflow comes at 0.21, so the worst edge's demand lies near 0.79
+of its tracks against the 0.80 that the route stage offers, a margin of
+(0.80 - 0.79) / 0.79 = 1.27%, half of 2.0's 2.6%. The cells may grow by
+1.27% to 6,968.1 um2 before the route stage overflows, a utilization of
+(6,968.1 + 8,756.1) / 28,796.2 = 54.6%, 2.1's ceiling
+(``flow/fast_lp_settings.tcl``), below 2.0's 55.0%. The floorplan check in
+CI and the utilization check hold 2.1's synthesized design to it. The
+ceiling was derived after the placement changes of section 13.6, on the
+clock-tree database that the release is built from.
+
+13.5 Clock tree
+---------------
+
+2.1's constraint files (``constraints/fast_lp/mvr_func.sdc`` and
+``mvr_shift.sdc``) source the shared files and add a clock-path slew limit
+of 100 ps on ``clk`` in both modes, 12% of the 833 ps period. The stage
+budget of section 11.2 takes the flop's clock-to-QN at 20 ps of clock
+slew; at 100 ps the kit's SS table gives ``SDFHx1`` 117.8 ps in place of
+96.6 ps (2.88 fF, rising), so a clock pin that slow would eat most of the
+25 ps skew allowance. The tree builder aims the registers' leaves at 50 ps
+(``tree_sink_slew``), so the
+limit binds at the trunk and the memory taps, where a slow edge costs
+insertion delay and spread rather than a flop's delay. Release
+2.0's worst tree slew, 104.7 ps at SS at the input of its second trunk
+buffer, would fail the limit, so it stands only in 2.1's files, and the
+project's clock check reads 2.1's files (``CHECK_SDC_DIR``). Sign-off's
+shift session holds ``scan_en`` at 1, and the timer passes no edge through
+a clock gate whose test enable is held, so the clock check frees
+``scan_en`` in shift and judges every tree pin in both modes at SS and FF
+on sign-off's parasitics, and fails ``make signoff`` on any pin above the
+limit. It failed on 2.0's layout and sign-off parasitics
+(``make fast-lp-clock-limit-mutant``; design review, L2).
+
+2.0's first trunk buffer drove 205 um of wire to the root, because the
+point 150 um along the trunk fell on the east message memory's halo and
+the next row lay at the root. 2.1 places a trunk buffer at most 105 um
+from the last, so the middle one stands in the rows west of the west
+message memory, and drops 2.0's match buffer at the root, so the trunk
+keeps three buffers. The tree below the trunk and at the memories is
+1.3's: each memory's clock gate beside its pin buffer and its tap no later
+than its earliest feeder. The flow's extraction reads the trunk about 8 ps
+faster than sign-off's (design review, L2), so the tree is aimed at about
+90 ps on the flow's figures: its worst tree pin was 77.1 ps at SS on the
+flow's parasitics. The mean arrival at the registers was 266.1 ps SS and
+175.4 ps FF there.
+
+13.6 Placement
+--------------
+
+The first placed run at 833 ps (2.0's settings) met every path class at SS
+with ideal clocks, the worst +29.5 ps (the cost unit into the lanes,
+against +30.9 ps for 2.0's first placement), so no timing patch was made.
+Its global route overflowed on two gcell edges at the north message
+memory's pin edge: the placer had put the lanes' adders on both sides of
+the memory, and six of their nets and two write-data nets crossed it,
+where only M6 runs east and west over the macro. Placing for routes as
+well (``-routability_driven``) moved the overflow to one edge at the west
+memory's pin edge, where the cost unit's source ring filled the 5 um of
+rows between the west and east memories and read its data from west of the
+west memory. With those channels between the W and E and between the N and
+S memories kept free in global placement (soft blockages, which the pin
+buffers of the east and south memories may still use), the route
+overflowed by one track on one edge among the lanes' adders, where the
+cells then stood 2% denser. Both settings together routed with no
+overflow (``flow/fast_lp_settings.tcl``). The runs are in
+``runs/015_release_2.1.rst``.
+
+13.7 What the integrator sees
+-----------------------------
+
+Release 2.1 is a drop-in for release 2.0. Its outline, pin shapes and pin
+order equal those of the rebuilt 2.0 layout (sign-off's ``frozen`` check
+with ``pins``, ``pin_order`` and ``outline``), its abstract
+(``handoff/release_2.1/mvr.lef``) and pin order equal 2.0's byte for byte,
+its constraints are 2.0's with the clock-path slew limit, and its mean
+clock arrival is held to 1.2's reference, as 2.0's is. Its ports behave as
+those of release 1.2 bit for bit with the same cycles a tile. Its timing
+views, power, leakage and SLVT share are its own (``doc/integration.rst``,
+section 13).

@@ -50,13 +50,13 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 31     1.2 sign-off  45,917      +25.7     0          +6.8      0         0      8,309.2     ``012_release_1.2.rst``
 32     1.2 sign-off  45,917      +25.7     0          +6.8      0         0      8,309.2     ``012_release_1.2.rst``
 33     all levels    45,917      +25.7     0          +6.8      0         0      8,309.2     ``012_release_1.2.rst``
-34     2.0 placement 47,384      +31.4     0          +20.0     0.099     n/a    8,067.6     ``013_release_2.0.rst``
+34     2.0 place     47,384      +31.4     0          +20.0     0.099     n/a    8,067.6     ``013_release_2.0.rst``
 35     2.0 sign-off  47,384      +28.4     0          +9.4      0         0      8,395.9     ``013_release_2.0.rst``
 36     2.0 sign-off  47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
 37     2.0 sign-off  47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
 38     2.0 sign-off  47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
 39     all levels    47,384      +25.7     0          +9.4      0         0      8,471.0     ``013_release_2.0.rst``
-40     1.3 placement 44,702      +25.9     0          +17.7     n/a       n/a    7,875.0     ``014_release_1.3.rst``
+40     1.3 place     44,702      +25.9     0          +17.7     n/a       n/a    7,875.0     ``014_release_1.3.rst``
 41     1.3 sign-off  44,702      +33.2     0          +5.4      0         0      8,252.7     ``014_release_1.3.rst``
 42     1.3 sign-off  44,702      +35.5     0          +3.5      0         0      8,205.9     ``014_release_1.3.rst``
 43     1.3 route     44,702      n/a       n/a        n/a       2 edges   n/a    n/a         ``014_release_1.3.rst``
@@ -68,6 +68,15 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 49     1.3 sign-off  44,702      +35.5     0          +3.5      0         0      8,205.9     ``014_release_1.3.rst``
 50     all levels    44,702      +35.5     0          +3.5      0         0      8,205.9     ``014_release_1.3.rst``
 51     1.3 proofs    44,702      n/a       n/a        n/a       n/a       n/a    n/a         ``014_release_1.3.rst``
+52     2.1 place     46,324      +28.9     0          +18.0     n/a       n/a    8,062.1     ``015_release_2.1.rst``
+52     2.1 route     46,324      n/a       n/a        n/a       2 edges   n/a    n/a         ``015_release_2.1.rst``
+53     2.1 route     46,324      +30.5     0          +18.3     1 edge    n/a    8,075.4     ``015_release_2.1.rst``
+54     2.1 route     46,324      +27.6     0          +19.8     1 edge    n/a    n/a         ``015_release_2.1.rst``
+55     2.1 ECO       46,324      +32.9     0          +6.3      0         0      n/a         ``015_release_2.1.rst``
+56     2.1 sign-off  46,324      +37.3     0          +0.9      0         0      8,438.6     ``015_release_2.1.rst``
+57     2.1 sign-off  46,324      +37.3     0          +0.9      0         0      8,438.6     ``015_release_2.1.rst``
+58     2.1 sign-off  46,324      +37.3     0          +0.9      0         0      8,438.6     ``015_release_2.1.rst``
+59     all levels    46,324      +37.3     0          +0.9      0         0      8,438.6     ``015_release_2.1.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 
 Hold before the clock tree is shown for reference only, since the tree and
@@ -110,7 +119,15 @@ stage or the tree) and judged there. 48 recorded the ``mvr-lp`` figures,
 which signs off all five releases (its row gives the 1.3 figures), and
 51 ran the proofs against 1.2 from a fresh clone. The
 placer's overflow of run 40 was not kept, since the placement of run 42
-wrote over its log.
+wrote over its log. Runs 52 to 59 are those of release 2.1, the low-power 1.2 GHz grade
+(``signoff/mvr_fast_lp.toml``): 52 is its first placed layout, with ideal
+clocks, and its global route; 53 and 54 are placements for the route,
+each stopped at the global route; 55 is the layout that was kept; 56 was a
+trial sign-off, which failed only its record check; 57 recorded the
+``mvr-fast-lp`` figures; 58 was the release run; and 59 was ``make
+signoff`` from a fresh clone, which signs off all six releases (its row
+gives the 2.1 figures). Their overflow column gives the global route's
+edges over capacity, and run 54's placed area was not read.
 
 2. Size
 =======
