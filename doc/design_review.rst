@@ -766,8 +766,10 @@ signoff`` from a fresh clone (run 59, ``runs/015_release_2.1.rst``).
 - L5: ``make signoff`` builds the shared copies once and holds them,
   builds the layouts in two lanes (4 and 8 threads), runs the sign-off runs
   one at a time at 8 threads with each release's checks at 4 beside the
-  next, and prints each step's time. Its time from a fresh clone is in run
-  59.
+  next, and prints each step's time. From a fresh clone of the release
+  commit it signed off all six releases with every released DEF equal to
+  its SHA-256 in 2 hours 42 minutes (run 59), against 170 minutes for five
+  releases one after another in run 50.
 - L6: no timing patch, so CI runs the byte check against the 1.3 copy
   (``fast-lp-same-source``) and sees it fail on a changed copy
   (``fast-lp-same-source-mutant``), beside 1.3's coverage, mutants and

@@ -34,14 +34,13 @@ first synthesis. Placement on the 2.0 floorplan gave (``place_summary.rpt``):
 
 ``checks/path_classes.tcl`` read the placed DEF with estimated parasitics
 and ideal clocks (``CHECK_SPEF=placement``, 2.1's constraint files). The
-following table gives the worst setup slack at SS of each class with less
-than 150 ps, beside release 2.0's first placement (run 34). The classes
+following table gives the worst setup slack at SS of every class, beside
+release 2.0's first placement (run 34). The classes
 that the power patch adds or touches: the decision unit's isolated data
 cost is in ``other:u_cost>u_decide`` and ``named:data_cost_choice``, the
 ring's select in ``other:u_cost>u_cost``, the output buffer's entry
 enables in ``other:u_stream_out>u_stream_out``, and the memory clock-gate
-enables in ``other:u_seq>u_*_mem*``, whose worst was +175.35 ps (the east
-message memory) and the others +211.52 to +276.19 ps.
+enables in ``other:u_seq>u_*_mem*``.
 
 ====================================  ============  ============
 Class                                 Run 52 (ps)   Run 34 (ps)
@@ -51,11 +50,11 @@ Class                                 Run 52 (ps)   Run 34 (ps)
 ``lane``                              +31.78        +31.75
 ``other:u_cost>u_cost``               +38.42        +38.90
 ``port``                              +38.42        +48.19
-``named:decision_sum``                +40.18        +31.98
 ``other:u_belief>u_decide``           +40.18        +31.98
+``named:decision_sum``                +40.18        +31.98
 ``crossing``                          +48.87        +88.78
-``named:output_word``                 +49.86        +76.79
 ``other:u_decide>u_decide``           +49.86        +45.87
+``named:output_word``                 +49.86        +76.79
 ``other:u_cost>u_belief``             +52.63        +48.26
 ``other:u_seq>u_seq``                 +55.72        +68.83
 ``other:u_cost>u_decide``             +56.77        +64.51
@@ -68,6 +67,28 @@ Class                                 Run 52 (ps)   Run 34 (ps)
 ``other:u_stream_out>u_stream_out``   +129.43       +108.37
 ``scan``                              +140.25       +112.95
 ``other:u_stream_out>u_decide``       +147.86       +173.92
+``other:u_seq>u_msg_mem_e``           +175.35       none
+``named:error_count``                 +178.56       +172.20
+``other:u_stream_in>u_stream_in``     +178.56       +172.20
+``other:u_seq>u_cand_mem0``           +211.52       none
+``other:u_seq>u_msg_mem_w``           +216.37       none
+``other:u_seq>u_cand_mem1``           +216.38       none
+``other:u_stream_out>u_cost``         +218.36       +256.07
+``other:u_seq>u_edge_mem``            +221.99       none
+``other:u_seq>u_msg_mem_s``           +230.00       none
+``named:status_word``                 +269.67       +282.98
+``other:u_stream_out>u_seq``          +275.36       +145.35
+``other:u_seq>u_msg_mem_n``           +276.19       none
+``other:u_seq>g_lane``                +280.85       +215.04
+``other:u_seq>u_decide``              +309.29       +315.06
+``sram_read``                         +318.56       +354.25
+``other:u_stream_out>u_belief``       +327.88       +279.75
+``other:u_stream_out>g_lane``         +338.35       none
+``other:u_norm>u_seq``                +361.62       +332.75
+``other:u_decide>u_stream_out``       +365.00       none
+``other:u_stream_out>u_norm``         +390.14       +398.11
+``other:u_seq>u_stream_out``          none          +149.08
+``other:u_seq>u_norm``                none          +276.85
 ====================================  ============  ============
 
 No class fails, so no timing patch was made (review finding L3). The
@@ -271,3 +292,49 @@ pins, pin order and outline against the rebuilt 2.0 DEF, the goals and the
 record all passed. A first ``--release`` run on ``03cc2d9`` was stopped
 after its first checks when the four-state check on the netlist was
 added.
+
+8. Run 59, make signoff from a fresh clone
+==========================================
+
+``make signoff`` ran in a fresh clone of the release commit ``9d47cdc``
+with an empty environment (``env -i PATH=... HOME=``) and ``build/`` a link
+to an empty folder. It made the patched copies once, built the layouts in
+two lanes side by side, then signed off the six releases one at a time,
+each release's checks beside the next run (review finding L5). It ended
+with exit 0 after 9,720 s (2 hours 42 minutes); run 50 took 170 minutes
+for five releases one after another. The steps and their times
+(``build/signoff_log``):
+
+======================  ==========  =====================================================
+Step                    Time (s)    Result
+======================  ==========  =====================================================
+shared copies           29          passed
+layouts, lane A         1,003       1.0 at 4 threads, the 1.1 and 1.2 ECOs
+layouts, lane B         1,053       2.0, 1.3 and 2.1 at 8 threads
+run-1.0                 1,042       SIGNOFF PASS mvr: 30 passed
+checks-1.0              1,016       passed
+run-1.1                 1,163       SIGNOFF PASS mvr-eco: 31 passed
+checks-1.1              1,002       passed
+run-1.2                 1,086       SIGNOFF PASS mvr-metal: 31 passed
+checks-1.2              1,016       passed
+run-2.0                 1,113       SIGNOFF PASS mvr-fast: 31 passed
+checks-2.0              1,151       passed
+run-1.3                 1,290       SIGNOFF PASS mvr-lp: 31 passed
+checks-1.3              1,828       passed, the proofs against 1.2 among them
+run-2.1                 1,180       SIGNOFF PASS mvr-fast-lp: 31 passed
+checks-2.1              1,116       passed
+======================  ==========  =====================================================
+
+Each run compared its final DEF with ``signoff/released.sha256`` first,
+and all six were equal. Every project check passed on all six layouts
+(clock tree, SLVT share, utilization, scan shift of 16 chains, four-state
+check, every hand-off check, path reports equal to sign-off). For 2.1 the
+byte check against the 1.3 copy passed (56 files), the clock check with
+2.1's files gave the figures of run 56 (mean 271.7 ps at SS and 180.9 ps
+at FF, worst tree pin 76.9 ps at SS and 59.6 ps at FF), the four-state
+check passed on the RTL and on the final netlist, and the two cases that
+must fail did: the four-state run on the cut netlist (``xcheck: FAIL``)
+and the clock check with 2.1's files on 2.0's parasitics
+(``clock_tree: FAIL (4 of 24 checks)``). Those two FAIL lines in the log
+are these expected failures, each followed by its PASS line. checks-1.3
+outlasted run-2.1, so checks-2.1 started 11 minutes after run-2.1 ended.

@@ -5,29 +5,55 @@ converter. It smooths the motion estimator's eight candidate vectors per
 8x8-pixel block by min-sum belief propagation over tiles of 32 x 8 blocks,
 three iterations of four sweeps and a decision pass, one message per cycle.
 It is one flat ASAP7 hard macro of 212.22 x 142.83 um with seven SRAM
-macros, in three products built from the same function: release 2.0
-closed at 1.2 GHz (0.833 ns), release 1.3, the low-power build at
-1.125 GHz (0.889 ns), and release 1.2 at 1.125 GHz, all at SS, 0.63 V,
-100 C. All three have the same outline, abstract and pin order, so a top
-can take any of them.
+macros, in four products built from the same function: release 2.1, the
+low-power build at 1.2 GHz (0.833 ns), release 2.0 at 1.2 GHz, release
+1.3, the low-power build at 1.125 GHz (0.889 ns), and release 1.2 at
+1.125 GHz, all at SS, 0.63 V, 100 C. All four have the same outline,
+abstract and pin order, so a top can take any of them.
 
 | Product | Release | Commit | Clock | Power on the workload |
 |---|---|---|---|---|
-| 1.2 GHz grade | 2.0 | `3556806` | 833 ps | 100.5 mW |
-| Low-power build | 1.3 | `ddb195f` | 889 ps | 75.8 mW |
-| 1.125 GHz build | 1.2 | `c4cce45` | 889 ps | 93.3 mW |
+| Low-power 1.2 GHz grade | 2.1 | `9d47cdc` | 833 ps | 81.95 mW |
+| 1.2 GHz grade | 2.0 | `3556806` | 833 ps | 100.50 mW |
+| Low-power build | 1.3 | `ddb195f` | 889 ps | 75.78 mW |
+| 1.125 GHz build | 1.2 | `c4cce45` | 889 ps | 93.33 mW |
 
-![Layout of mvr release 1.3](doc/mvr_layout_1.3.png)
+![Layout of mvr release 2.1](doc/mvr_layout_2.1.png)
 
-The picture shows the final layout of release 1.3: the seven memories by
+The picture shows the final layout of release 2.1: the seven memories by
 name (blue), the standard-cell rows (grey), the registers of each unit in
 its colour, the clock trunk from the `clk` pin at the southwest corner to
 the tree's root (yellow) and the clock tree down to the leaf buffers
 (red). Other signal routing is left out. It is made by `make
-lp-picture-final`. The pictures of releases 2.0, 1.2, 1.1 and 1.0 are
-`doc/mvr_layout_2.0.png`, `doc/mvr_layout_1.2.png` (with
-`doc/mvr_layout_1.2_detail.png`), `doc/mvr_layout_1.1.png` and
-`doc/mvr_layout.png`.
+fast-lp-picture-final`. The pictures of releases 1.3, 2.0, 1.2, 1.1 and
+1.0 are `doc/mvr_layout_1.3.png`, `doc/mvr_layout_2.0.png`,
+`doc/mvr_layout_1.2.png` (with `doc/mvr_layout_1.2_detail.png`),
+`doc/mvr_layout_1.1.png` and `doc/mvr_layout.png`.
+
+## Release 2.1, the low-power 1.2 GHz grade
+
+Release 2.1 is commit `9d47cdc`. It takes 81.95 mW on the workload
+at TT, against 100.50 mW for release 2.0 and the goal of at most 84.0 mW,
+and meets every target of the 1.2 GHz grade at 833 ps. Its RTL is release
+1.3's (the 1.2 RTL with `lp/power.patch`), byte for byte, built again from
+synthesis to routing at 833 ps on the 2.0 floorplan (`flow/fast_lp.mk`),
+with its own constraint files that add a clock-path slew limit of 100 ps
+on `clk` (`constraints/fast_lp/`). It is a drop-in for release 2.0: the
+outline, the abstract and the pin order equal those of 2.0 byte for byte,
+and the mean clock arrival at the registers lies within 5 ps of release
+1.2's (+4.9 ps at SS, +1.9 ps at FF). On its layout, sign-off run 57
+(`signoff run signoff/mvr_fast_lp.toml --record`) ended in SIGNOFF PASS
+and wrote the `mvr-fast-lp` rows of `runs/signoff.csv`, and run 58
+(`--release`) on the release commit ended in SIGNOFF PASS with nothing
+open. `make signoff` from a fresh clone of the release commit, with an empty
+environment and `build/` a link to an empty folder (run 59), rebuilt and
+signed off releases 1.0, 1.1, 1.2, 2.0, 1.3 and 2.1, each SIGNOFF PASS,
+with every project check passing and every final DEF equal to its
+committed SHA-256, in 2 hours 42 minutes, with the chains side by side
+(run 50 took 170 minutes for five releases one after another). The release note, with the power by group of
+2.0, 1.3 and 2.1 against the forecast and the path classes of 2.0 and 2.1,
+is `doc/release_2.1.rst`, and the runs are recorded in
+`runs/015_release_2.1.rst`.
 
 ## Release 1.3, the low-power build
 
@@ -40,22 +66,12 @@ access, six words of the source delay line form a ring clocked once in six
 advances, and the output buffer and the decision unit clock their
 registers only when they load. `make lp-proofs` proves the patched RTL
 equal to release 1.2's at the ports, with the equivalence checker and, for
-the ring and the decision unit, by induction. It is a
-drop-in for release 1.2: the outline, the abstract and the pin order equal
-those of 1.2 byte for byte, and the mean clock arrival at the registers
-lies within 2.8 ps of 1.2's (the limit is 5 ps). On its layout, sign-off
-run 48 (`signoff run signoff/mvr_lp.toml --record`) ended in SIGNOFF PASS
-and wrote the `mvr-lp` rows of `runs/signoff.csv`, and run 49
-(`--release`) on commit `9a39944` ended in SIGNOFF PASS with nothing open.
-`make signoff` from a fresh clone of `2f99ca7` (the release commit
-but the proofs, which change no layout or sign-off input), with an empty
-environment and `build/` a link to an empty folder (run 50), rebuilt and
-signed off releases 1.0, 1.1, 1.2, 2.0 and 1.3, each SIGNOFF PASS, with
-every project check passing and every final DEF equal to its committed
-SHA-256, in 170 minutes, and the proofs passed in a fresh clone of
-`ddb195f` (run 51). The release note, with the power by group of 1.2 and 1.3
-and the path classes of both, is `doc/release_1.3.rst`, and the runs are
-recorded in `runs/014_release_1.3.rst`.
+the ring and the decision unit, by induction. It is a drop-in for release
+1.2 in the same way. Sign-off runs 48 and 49 ended in SIGNOFF PASS,
+`make signoff` from a fresh clone of `2f99ca7` signed off releases 1.0 to
+1.3 (run 50), and the proofs passed in a fresh clone of `ddb195f` (run
+51). The release note is `doc/release_1.3.rst`, and the runs are recorded
+in `runs/014_release_1.3.rst`.
 
 ## Release 2.0, the 1.2 GHz grade
 
@@ -100,85 +116,100 @@ signoff` still rebuilds both and signs them off as released before release
 
 ## Targets and results
 
-The following table gives every target of release 1.3 against its
-measured figure, from the recorded run 48 on commit `9a39944` and the
-project's checks on its parasitics (`make checks-lp`), with release 1.2's
-figure (run 31, commit `c4cce45`) beside it. The limits of both are the
-same but the power goal. The release run 49 gave the same figures. The
-1.2 GHz grade's table
-is in `doc/release_2.0.rst`.
+The following table gives every target of release 2.1 against its
+measured figure, from the release run 58 on commit `9d47cdc` (the
+same figures as the recorded run 57) and the project's checks on the
+parasitics of runs 56 and 59, which gave the same figures (`make
+checks-fast-lp`), with release 2.0's figure (runs 36 and
+37, commit `3556806`) beside it. The limits of both are the same but the
+power goal, the clock-path slew limit and the utilization ceiling. The
+tables of releases 1.3 and 1.2 are in `doc/release_1.3.rst` and
+`doc/release_1.2.rst`.
 
-| Target | Limit | Release 1.3 | Release 1.2 | Source |
+| Target | Limit | Release 2.1 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Power on the workload at TT | 1.3: at most 84.0 mW | 75.78 mW | 93.33 mW | sign-off `power`, `goals` |
-| Setup at SS, 5% OCV, 27 ps uncertainty | slack 0 or more | +35.5 ps | +25.7 ps | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack 0 or more | +19.8 ps at SS, +3.5 ps at FF | +26.3, +6.8 ps | sign-off `slack` |
-| Clock insertion delay | at most 350 ps | 265 ps mean (sign-off), 280 ps at the latest register (own check, SS) | 267, 288 ps | sign-off `clocks`, `make check-clock` |
-| Mean clock arrival against 1.2 | within 5 ps at SS and FF | -1.4 ps at SS (265.4 ps), -2.8 ps at FF (176.2 ps) | 266.8, 179.0 ps | `make check-clock` |
-| Clock skew | at most 80 ps | 24.4 ps at the registers, 42.7 ps with the memories (own check, SS) | 31.5, 72.9 ps | `make check-clock` |
-| Clock slew at the register clock pins | at most 60 ps at TT | 26.6 ps | 51.1 ps | sign-off `clocks` |
-| Clock slew at every tree pin at SS | the constraints' clock-path limit; they set none | 79.9 ps at a trunk buffer's input | 88.1 ps | `make check-clock` |
-| SLVT share of cells | at most 35% | 16.87% | 16.7% | `make check-vt` |
-| Static IR drop per rail | at most 3% | 1.71% (VDD), 1.82% (VSS) | 1.68%, 1.38% | sign-off `ir` |
+| Power on the workload at TT | 2.1: at most 84.0 mW | 81.95 mW | 100.50 mW | sign-off `power`, `goals` |
+| Setup at SS, 5% OCV, 27 ps uncertainty | slack 0 or more | +37.3 ps | +25.7 ps | sign-off `slack` |
+| Hold at SS and FF, 8 ps uncertainty | slack 0 or more | +26.3 ps at SS, +0.9 ps at FF | +21.7, +9.4 ps | sign-off `slack` |
+| Clock insertion delay | at most 350 ps | 272 ps mean (sign-off), 291 ps at the latest register (own check, SS) | 269, 284 ps | sign-off `clocks`, `make check-clock` |
+| Mean clock arrival against 1.2 | within 5 ps at SS and FF | +4.9 ps at SS (271.7 ps), +1.9 ps at FF (180.9 ps) | +2.5, +2.8 ps | `make check-clock` |
+| Clock skew | at most 80 ps | 30.9 ps at the registers, 58.3 ps with the memories (own check, SS) | 24.4, 59.0 ps | `make check-clock` |
+| Clock slew at the register clock pins | at most 60 ps at TT | 31.1 ps | 28.1 ps | sign-off `clocks` |
+| Clock slew at every tree pin | 2.1: at most 100 ps at SS and FF in both modes | 76.9 ps at SS, 59.6 ps at FF | 104.7 ps at SS (no limit) | `make check-clock` with 2.1's files |
+| SLVT share of cells | at most 35% | 20.75% | 18.95% | `make check-vt` |
+| Static IR drop per rail | at most 3% | 1.86% (VDD), 1.67% (VSS) | 1.54%, 1.48% | sign-off `ir` |
 | Throughput, no backpressure | at most 3,400 cycles a tile | 3,328 | 3,328 | bench `test=workload` |
 | Stalled run matches unstalled | bit for bit, 3,400 cycles a tile plus stalls | matched, 3,344 net | matched, 3,344 | bench `test=stalls` |
-| Function against 1.2 | equal at the ports | proved equal | | `make lp-proofs` |
+| Function against 1.2 | equal at the ports | 1.3's sources byte for byte, proved against 1.2 | 1.2's sources | `make fast-lp-same-source`, `make lp-proofs` |
 | Override count | exact against the model in all 12 runs | matched, 0 at lambda 0 and 215 at lambda 255 | matched, 0 and 215 | bench, all runs |
 | Framing-error count | saturates at 255, exact against the model | matched | matched | bench `test=malformed` |
 | Outline | die at most 30,312 um2 | 30,311 um2 (212.22 x 142.83 um) | 30,311 um2 | sign-off `goals` |
-| Pins, pin order, outline against 1.2 | unchanged | unchanged; LEF and pin order equal byte for byte | | sign-off `frozen` |
-| Starting utilization | 54% +- 1 point | 53.69% | 53.80% | `make check-utilization` |
+| Pins, pin order, outline | 2.1: unchanged against 2.0 | unchanged; LEF and pin order equal byte for byte | unchanged against 1.2 | sign-off `frozen` |
+| Starting utilization | 2.1: at most 54.6% (own global route), 2.0: 55.0% | 54.30% | 54.38% | `make check-utilization` |
 | Coverage of the RTL | 90% of lines and branches | 100%, 98.7% | 100%, 98.7% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 100%, 95% | 100%, 95% | sign-off `mutants` |
-| Size | planned 50,000 cells | 44,702 synthesized (K = 8) | 45,917 | sign-off `size` |
+| Size | planned 50,000 cells | 46,324 synthesized (K = 8) | 47,384 | sign-off `size` |
 | Scan shift | all 16 chains | 16 chains pass | 16 chains pass | `make check-scan` |
+| Control outputs four-state | no X or Z after reset | none on the RTL and on the final netlist | none on the RTL | `make check-x`, `make check-x-netlist-fast-lp` |
 
-Of release 1.3's 75.8 mW, the memories take 42.6 mW, 31.0 mW of it the
-power stated for them. The memory clock gates save 10.7 mW because the
-kit's memory view charges clock energy on every edge, enabled or not, so
-that saving and every figure that rests on the SRAM macros' typical-only
-timing and power views are estimates.
+Of release 2.1's 81.95 mW, the memories take 45.6 mW, 33.2 mW of it the
+power stated for them. The memory clock gates save 11.4 mW against 2.0
+because the kit's memory view charges clock energy on every edge, enabled
+or not, so that saving and every figure that rests on the SRAM macros'
+typical-only timing and power views are estimates.
 
 ## Status
 
-Closed: release 1.3, the low-power build (runs 48 to 51), release 2.0,
-the 1.2 GHz grade (runs 37 to 39), and release 1.2, the saturating
+Closed: release 2.1, the low-power 1.2 GHz grade (runs 56 to 59),
+release 1.3, the low-power build (runs 48 to 51), release 2.0, the
+1.2 GHz grade (runs 37 to 39), and release 1.2, the saturating
 framing-error count as a metal-only ECO on release 1.1 (runs 31 to 33),
 with releases 1.1 and 1.0, which `make signoff` still rebuilds and signs
-off as released. On the 1.3, 2.0 and 1.2 layouts the project's own checks
-pass (`make checks-lp`, `make checks-fast`, `make checks-metal`): clock
-insertion, skew and tree slew on sign-off's parasitics, the mean clock
-arrival against 1.2's, SLVT share, utilization, scan shift through all 16
-chains, four-state control outputs, and the hand-off views against the
-signed-off layout (LEF, pin order, netlist, SPEF, SDC, both Liberty models
-and a top-level port-slack check). `make signoff` compares each released
-final DEF with its SHA-256 in `signoff/released.sha256`. The RTL of 1.0,
-the 1.1 stage and the outline are frozen (specification, section 10). The
-changes of releases 1.1, 1.2 and 1.3 are the patches
-`eco/overrides.patch`, `eco/saturate.patch` and `lp/power.patch`, applied
-to copies. The grade applies the first two and needs no RTL change of its
-own (specification, section 11.2).
+off as released. On the 2.1, 1.3, 2.0 and 1.2 layouts the project's own
+checks pass (`make checks-fast-lp`, `make checks-lp`, `make checks-fast`,
+`make checks-metal`): clock insertion, skew and tree slew on sign-off's
+parasitics, the mean clock arrival against 1.2's, SLVT share,
+utilization, scan shift through all 16 chains, four-state control outputs,
+and the hand-off views against the signed-off layout (LEF, pin order,
+netlist, SPEF, SDC, both Liberty models and a top-level port-slack
+check). For 2.1 the clock check reads 2.1's own constraint files and fails
+on any tree pin above 100 ps, and the four-state check also runs on the
+final netlist. `make signoff` compares each released final DEF with its
+SHA-256 in `signoff/released.sha256`. The RTL of 1.0, the 1.1 stage and
+the outline are frozen (specification, section 10). The changes of
+releases 1.1, 1.2 and 1.3 are the patches `eco/overrides.patch`,
+`eco/saturate.patch` and `lp/power.patch`, applied to copies. The 1.2 GHz
+grades apply the same patches as 1.2 (2.0) and 1.3 (2.1) and need no RTL
+change of their own (specification, sections 11.2 and 13.3).
 
 Open, none of them a failing check:
 
-- Release 1.3's memory clock gates save 10.7 of its 17.5 mW because the
-  kit's memory view charges clock energy on every edge. A compiled memory
-  that gates its own clock would make the saving smaller.
+- Release 2.1's hold at FF is +0.9 ps, on the path from the port
+  `scan_in[13]` to its chain's first flop (2.0: +9.4 ps). The flow's ECO
+  stage read +6.3 ps there, and sign-off 5.4 ps less.
+- Release 2.1's mean clock arrival at SS lies +4.9 ps from release 1.2's,
+  0.1 ps inside the 5 ps window; sign-off's extraction reads the mean
+  5.6 ps later than the flow's.
+- Release 2.1's utilization ceiling, 54.6%, rests on a global-route margin
+  of 1.27%, and its route stage met the capacity only with the channels
+  between the message memories kept free in global placement and the
+  placer placing for routes (`runs/015_release_2.1.rst`).
+- Releases 2.1 and 1.3 save 11.4 and 10.7 mW on the memory clock gates
+  because the kit's memory view charges clock energy on every edge. A
+  compiled memory that gates its own clock would make the saving smaller.
+- Release 2.1's `rtl` check left 924 compare points to random runs (1.3:
+  157), with no difference in 64 runs; `equiv` proved every register.
 - Release 1.3's hold at FF is +3.5 ps on a scan path (1.2: +6.8 ps), and
-  its worst tree slew at SS is 79.9 ps at a trunk buffer's input. Holding
-  every tree pin to 60 ps at SS took 363 buffers and 52 ps of insertion
-  more in a trial, and fewer leaf buffers overflowed the global route, so
-  the tree of 1.2's flow stays (`runs/014_release_1.3.rst`).
-- The grade's worst setup slack is +25.7 ps at SS, from the cost unit's
-  delay line into the decision unit's own data cost, so a later RTL change
-  there starts with the same margin as in release 1.2.
-- The grade's mean clock arrival rests on one trunk buffer added at the
-  root to match release 1.2's (+2.5 ps at SS, +2.8 ps at FF). The worst
-  slew on its tree at SS is 104.7 ps at that trunk's buffer input, above
-  1.2's 88.1 ps; the constraints set no clock-path slew limit.
-- The grade's utilization ceiling of 55.0% rests on one capacity margin of
-  the global route (2.6%) and assumes that added cells spread like the
-  present ones.
+  its worst tree slew at SS is 79.9 ps at a trunk buffer's input, with no
+  limit in its constraints (`runs/014_release_1.3.rst`).
+- Release 2.0's worst setup slack is +25.7 ps at SS, from the cost unit's
+  delay line into the decision unit's own data cost, and its worst tree
+  slew at SS 104.7 ps at its second trunk buffer's input; its constraints
+  set no clock-path slew limit, and 2.1's limit of 100 ps would fail it.
+- Release 2.0's mean clock arrival rests on one trunk buffer added at the
+  root to match release 1.2's (+2.5 ps at SS, +2.8 ps at FF), and its
+  utilization ceiling of 55.0% on one capacity margin of the global route
+  (2.6%).
 - The count's setup slack at SS fell from +329.5 to +59.3 ps in release
   1.2. The saturation flag runs through x1 spares, three of them 20 um away
   in cluster 33, and a metal-only change may not size or buffer.
@@ -200,7 +231,7 @@ Open, none of them a failing check:
 - The override count's bits 11 to 23 are never 1 in the bench, and its
   wrap is shown by the model's arithmetic only.
 - One control mutant (`u_seq.is_decision` stuck at 0 in the right-pass
-  decode) survives in all five releases. It makes the decision pass write
+  decode) survives in all six releases. It makes the decision pass write
   W at the word that it reads in the same cycle, which changes no output,
   so no port test can catch it. The RTL's assertion of one access per
   memory per cycle does.
@@ -217,10 +248,13 @@ The run records are in `runs/` (`runs/runs.rst` holds the table), the
 specification, interface and review in `doc/`, and the testbench and its
 runs in `tb/README.rst`. The integration owner works from
 `doc/integration.rst`, with the views of release 1.2 in `handoff/`,
-those of the 1.2 GHz grade in `handoff/release_2.0/`, those of the
-low-power release 1.3 in `handoff/release_1.3/`, and those of
-releases 1.1 and 1.0 in `handoff/release_1.1/` and `handoff/release_1.0/`. Of the 440 spare cells, 429 are left for later
+those of the low-power 1.2 GHz grade in `handoff/release_2.1/`, those of
+the 1.2 GHz grade in `handoff/release_2.0/`, those of the low-power
+release 1.3 in `handoff/release_1.3/`, and those of releases 1.1 and 1.0
+in `handoff/release_1.1/` and `handoff/release_1.0/`. Of the 440 spare
+cells, 429 are left for later
 fixes, the 40 tie cells among them (`doc/integration.rst`, section 9).
+
 
 ## Build and test
 
@@ -228,12 +262,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs sixteen steps in seven chains, one for each release and three for
-release 1.3, and the chains run side by side. The steps of a chain run one
-after the other, each in a make of its own at the chain's thread count,
-and every step runs even after an earlier one has failed. The chain of
-release 1.0 runs the sign-off command's lock, design, bench, coverage and
-mutant checks on the RTL (`ci-sim`), the flow from synthesis through
+It runs twenty-two steps in eight chains, one for each release and three
+for release 1.3, and the chains run side by side. The steps of a chain run
+one after the other, each in a make of its own at the chain's thread
+count, and every step runs even after an earlier one has failed. The chain
+of release 1.0 runs the sign-off command's lock, design, bench, coverage
+and mutant checks on the RTL (`ci-sim`), the flow from synthesis through
 placement with its checks (`ci-flow`), the equivalence check of the placed
 netlist against the RTL (`equiv`) and the early sign-off on the placed
 design (`early`). The chains of releases 1.1 and 1.2 run the same RTL
@@ -244,61 +278,90 @@ sign-off (`ci-flow-fast`, `fast-equiv`, `fast-early`). Release 1.3 runs
 the RTL checks with coverage and mutants on its patched copy in one chain
 (`ci-sim-lp`), its flow, equivalence check and early sign-off in another
 (`ci-flow-lp`, `lp-equiv`, `lp-early`), and its proofs against release 1.2
-in the third (`lp-proofs`), after the two patched copies that these read
-have been made once. Each step writes its log to `build/ci/STEP.log` and
-prints its wall time when it ends. The run then prints its whole time and
-a last line `ci: N passed, N failed`, and fails if any step failed.
+in the third (`lp-proofs`). Release 2.1's chain runs the lock, design and
+bench checks on its copy at 833 ps (`ci-sim-fast-lp`), the check that its
+copy equals 1.3's byte for byte and that check on a changed copy
+(`fast-lp-same-source`, `fast-lp-same-source-mutant`), which stand in for
+coverage, mutants and proofs while 2.1 has no RTL change of its own, then
+its flow, equivalence check and early sign-off (`ci-flow-fast-lp`,
+`fast-lp-equiv`, `fast-lp-early`). The patched copies that several chains
+read are made once before the chains. Each step writes its log to
+`build/ci/STEP.log` and prints its wall time when it ends. The run then
+prints its whole time and a last line `ci: N passed, N failed`, and fails
+if any step failed.
 
 The following table gives the thread count and time of each step in a
-fresh clone of `ddb195f`, run as `.ci/run` in an empty environment with
-`build/` a link to an empty folder. It ran at the lowest priority
-(`nice -n 19`) beside the fresh-clone `make signoff` of run 50, so the
-times are longer than on an idle machine. All sixteen steps passed in
-1,121 s (18 minutes 41 seconds). The fifteen steps other than the proofs,
-in a fresh clone of `9a39944` on a machine with one other job, took 496 s,
-and the proofs alone took 753 s in run 51.
+fresh clone of `03cc2d9`, whose CI steps equal those of the release
+commit `9d47cdc` (the later commit changed only the checks of `make
+signoff`), run as `.ci/run` in an empty environment with `build/` a link
+to its build folder. It ran at the lowest priority (`nice -n 19`) beside
+sign-off run 58 and the start of run 59, so the times are longer than on
+an idle machine. All twenty-two steps passed in 1,330 s (22 minutes 10
+seconds), the proofs of release 1.3 the longest chain.
 
 | Chain | Step | Threads | Time (s) |
 |---|---|---|---|
-| 1.0 | `ci-sim` | 3 | 559 |
-| 1.0 | `ci-flow` | 3 | 94 |
-| 1.0 | `equiv` | 3 | 36 |
-| 1.0 | `early` | 3 | 248 |
-| 1.1 | `ci-sim-eco` | 2 | 728 |
-| 1.2 | `ci-sim-metal` | 2 | 723 |
-| 2.0 | `ci-sim-fast` | 2 | 75 |
-| 2.0 | `ci-flow-fast` | 8 (`FAST_THREADS`) | 103 |
-| 2.0 | `fast-equiv` | 8 (`FAST_THREADS`) | 45 |
-| 2.0 | `fast-early` | 2 | 526 |
-| 1.3 | `ci-sim-lp` | 2 | 754 |
-| 1.3 | `ci-flow-lp` | 8 (`LP_THREADS`) | 117 |
-| 1.3 | `lp-equiv` | 8 (`LP_THREADS`) | 54 |
-| 1.3 | `lp-early` | 2 | 566 |
-| 1.3 | `lp-proofs` | 4 | 1,108 |
-| before the chains | the 1.2 and 1.3 copies | 4 | 13 |
+| 1.0 | `ci-sim` | 3 | 660 |
+| 1.0 | `ci-flow` | 3 | 107 |
+| 1.0 | `equiv` | 3 | 34 |
+| 1.0 | `early` | 3 | 312 |
+| 1.1 | `ci-sim-eco` | 2 | 927 |
+| 1.2 | `ci-sim-metal` | 2 | 916 |
+| 2.0 | `ci-sim-fast` | 2 | 93 |
+| 2.0 | `ci-flow-fast` | 8 (`FAST_THREADS`) | 110 |
+| 2.0 | `fast-equiv` | 8 (`FAST_THREADS`) | 59 |
+| 2.0 | `fast-early` | 2 | 677 |
+| 1.3 | `ci-sim-lp` | 2 | 927 |
+| 1.3 | `ci-flow-lp` | 8 (`LP_THREADS`) | 163 |
+| 1.3 | `lp-equiv` | 8 (`LP_THREADS`) | 35 |
+| 1.3 | `lp-early` | 2 | 735 |
+| 1.3 | `lp-proofs` | 4 | 1,307 |
+| 2.1 | `ci-sim-fast-lp` | 2 | 68 |
+| 2.1 | `fast-lp-same-source` | 2 | 1 |
+| 2.1 | `fast-lp-same-source-mutant` | 2 | 2 |
+| 2.1 | `ci-flow-fast-lp` | 8 (`FAST_LP_THREADS`) | 124 |
+| 2.1 | `fast-lp-equiv` | 8 (`FAST_LP_THREADS`) | 46 |
+| 2.1 | `fast-lp-early` | 2 | 721 |
+| before the chains | the 1.2, 1.3 and 2.1 copies | 4 | 23 |
 
 `make signoff` rebuilds release 1.0 from the RTL to the hand-off views,
-runs its whole sign-off, the project's checks and the path report, then
 applies the ECO of release 1.1 (`flow/patch.mk`) and the metal-only ECO of
 release 1.2 (`flow/metal.mk`) in turn, builds the 1.2 GHz grade from its
-RTL (`flow/fast.mk`) and release 1.3 from its patched RTL (`flow/lp.mk`,
-with the proofs against 1.2), and runs the same on each layout, with the
-reports of the Liberty arcs that moved. Before each release is signed off, its
-rebuilt final DEF is compared with the SHA-256 sum in
+RTL (`flow/fast.mk`), release 1.3 from its patched RTL (`flow/lp.mk`) and
+release 2.1 from the 1.3 RTL at 833 ps (`flow/fast_lp.mk`), and signs off
+each with the project's checks on its layout, the path reports, the
+reports of the Liberty arcs that moved, the proofs of 1.3 against 1.2 and,
+for 2.1, the byte check against the 1.3 copy, the clock check with 2.1's
+slew limit (and that check failing on 2.0's tree) and the four-state check
+on the final netlist. It builds the patched copies once and holds them,
+then the layouts in two lanes side by side, 1.0 and its ECOs at 4 threads
+and 2.0, 1.3 and 2.1 at 8 threads one after another, each at its released
+thread count, on which its DEF depends. The six sign-off runs follow one
+at a time at 8 threads, each release's checks at 4 threads beside the next
+run, so at most 12 threads run on the 15 cores. Each step logs to
+`build/signoff_log/STEP.log` and prints its time. Before each release is
+signed off, its rebuilt final DEF is compared with the SHA-256 sum in
 `signoff/released.sha256` (`make check-released`), and a difference or a
-missing DEF fails the run. Other targets: `make bench`, `make place`,
-`make handoff`, `make handoff-commit`, `make eco-layout`, `make
-eco-handoff-commit`, `make metal-layout`, `make metal-handoff-commit`,
-`make metal-bench`, `make fast-layout` (and `make fast-STAGE` for each
-stage of the grade), `make fast-bench`, `make fast-handoff-commit`, `make
-fast-route-headroom`, `make checks`, `make checks-eco`, `make
-checks-metal`, `make checks-fast`, `make report-paths`, `make
-report-paths-eco`, `make report-paths-metal`, `make report-paths-fast`,
-`make report-free-area`, `make port-table`, `make check-released`,
-`make lp-layout` (and `make lp-STAGE` for each stage of release 1.3),
-`make lp-bench`, `make lp-proofs`, `make lp-handoff-commit`, `make
-checks-lp`, `make report-paths-lp`, `make report-power-groups`, `make
-report-power-levers`, `make report-gated-share`.
+missing DEF fails the run. `make signoff-R` signs off release R alone,
+and `make signoff-run-R` and `make signoff-checks-R` run its two halves.
+Other targets: `make bench`, `make place`, `make handoff`, `make
+handoff-commit`, `make eco-layout`, `make eco-handoff-commit`, `make
+metal-layout`, `make metal-handoff-commit`, `make metal-bench`, `make
+fast-layout` (and `make fast-STAGE` for each stage of the grade), `make
+fast-bench`, `make fast-handoff-commit`, `make fast-route-headroom`,
+`make checks`, `make checks-eco`, `make checks-metal`, `make
+checks-fast`, `make report-paths`, `make report-paths-eco`, `make
+report-paths-metal`, `make report-paths-fast`, `make report-free-area`,
+`make port-table`, `make check-released`, `make lp-layout` (and `make
+lp-STAGE` for each stage of release 1.3), `make lp-bench`, `make
+lp-proofs`, `make lp-handoff-commit`, `make checks-lp`, `make
+report-paths-lp`, `make fast-lp-layout` (and `make fast-lp-STAGE` for
+each stage of release 2.1), `make fast-lp-bench`, `make
+fast-lp-handoff-commit`, `make fast-lp-route-headroom`, `make
+checks-fast-lp`, `make report-paths-fast-lp`, `make
+fast-lp-clock-limit-mutant`, `make check-x-netlist-fast-lp`, `make
+report-power-groups`, `make report-power-levers`, `make
+report-gated-share`.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` (which also
