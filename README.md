@@ -291,38 +291,37 @@ prints its whole time and a last line `ci: N passed, N failed`, and fails
 if any step failed.
 
 The following table gives the thread count and time of each step in a
-fresh clone of `03cc2d9`, whose CI steps equal those of the release
-commit `9d47cdc` (the later commit changed only the checks of `make
-signoff`), run as `.ci/run` in an empty environment with `build/` a link
-to its build folder. It ran at the lowest priority (`nice -n 19`) beside
-sign-off run 58 and the start of run 59, so the times are longer than on
-an idle machine. All twenty-two steps passed in 1,330 s (22 minutes 10
-seconds), the proofs of release 1.3 the longest chain.
+fresh clone of `fb6ddeb` (the release commit `9d47cdc` with documents
+only on top), run as `.ci/run` in an empty environment with `build/` a
+link to an empty folder, on a machine with no other job. All twenty-two
+steps passed in 861 s (14 minutes 21 seconds), the proofs of release 1.3
+the longest chain. A run of the same steps on `03cc2d9` at the lowest
+priority beside sign-off runs 58 and 59 took 1,330 s.
 
 | Chain | Step | Threads | Time (s) |
 |---|---|---|---|
-| 1.0 | `ci-sim` | 3 | 660 |
-| 1.0 | `ci-flow` | 3 | 107 |
-| 1.0 | `equiv` | 3 | 34 |
-| 1.0 | `early` | 3 | 312 |
-| 1.1 | `ci-sim-eco` | 2 | 927 |
-| 1.2 | `ci-sim-metal` | 2 | 916 |
-| 2.0 | `ci-sim-fast` | 2 | 93 |
-| 2.0 | `ci-flow-fast` | 8 (`FAST_THREADS`) | 110 |
-| 2.0 | `fast-equiv` | 8 (`FAST_THREADS`) | 59 |
-| 2.0 | `fast-early` | 2 | 677 |
-| 1.3 | `ci-sim-lp` | 2 | 927 |
-| 1.3 | `ci-flow-lp` | 8 (`LP_THREADS`) | 163 |
-| 1.3 | `lp-equiv` | 8 (`LP_THREADS`) | 35 |
-| 1.3 | `lp-early` | 2 | 735 |
-| 1.3 | `lp-proofs` | 4 | 1,307 |
-| 2.1 | `ci-sim-fast-lp` | 2 | 68 |
+| 1.0 | `ci-sim` | 3 | 325 |
+| 1.0 | `ci-flow` | 3 | 46 |
+| 1.0 | `equiv` | 3 | 21 |
+| 1.0 | `early` | 3 | 276 |
+| 1.1 | `ci-sim-eco` | 2 | 470 |
+| 1.2 | `ci-sim-metal` | 2 | 475 |
+| 2.0 | `ci-sim-fast` | 2 | 50 |
+| 2.0 | `ci-flow-fast` | 8 (`FAST_THREADS`) | 59 |
+| 2.0 | `fast-equiv` | 8 (`FAST_THREADS`) | 27 |
+| 2.0 | `fast-early` | 2 | 354 |
+| 1.3 | `ci-sim-lp` | 2 | 494 |
+| 1.3 | `ci-flow-lp` | 8 (`LP_THREADS`) | 57 |
+| 1.3 | `lp-equiv` | 8 (`LP_THREADS`) | 31 |
+| 1.3 | `lp-early` | 2 | 383 |
+| 1.3 | `lp-proofs` | 4 | 836 |
+| 2.1 | `ci-sim-fast-lp` | 2 | 45 |
 | 2.1 | `fast-lp-same-source` | 2 | 1 |
-| 2.1 | `fast-lp-same-source-mutant` | 2 | 2 |
-| 2.1 | `ci-flow-fast-lp` | 8 (`FAST_LP_THREADS`) | 124 |
-| 2.1 | `fast-lp-equiv` | 8 (`FAST_LP_THREADS`) | 46 |
-| 2.1 | `fast-lp-early` | 2 | 721 |
-| before the chains | the 1.2, 1.3 and 2.1 copies | 4 | 23 |
+| 2.1 | `fast-lp-same-source-mutant` | 2 | 1 |
+| 2.1 | `ci-flow-fast-lp` | 8 (`FAST_LP_THREADS`) | 59 |
+| 2.1 | `fast-lp-equiv` | 8 (`FAST_LP_THREADS`) | 26 |
+| 2.1 | `fast-lp-early` | 2 | 386 |
+| before the chains | the 1.2, 1.3 and 2.1 copies | 4 | 25 |
 
 `make signoff` rebuilds release 1.0 from the RTL to the hand-off views,
 applies the ECO of release 1.1 (`flow/patch.mk`) and the metal-only ECO of
