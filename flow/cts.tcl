@@ -54,6 +54,35 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Every register of the core clock but a few sits behind one of the RTL's
+# clock gates (ICGx1, RVT). A release that sets clock_gate_master gives them
+# that cell of the same function, before the tree is built and balanced, so
+# that the tree reaches the registers earlier by the difference (the
+# specification, section 14.5). No other release sets it.
+if {[info exists clock_gate_master]} {
+    set gate_master [[ord::get_db] findMaster $clock_gate_master]
+    if {$gate_master eq "NULL"} {
+        error "cts: no cell $clock_gate_master for the clock gates"
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $gate_master
+        $inst setDoNotTouch $held
+        incr swapped
+    }
+    if {$swapped == 0} {
+        error "cts: no ICGx1_ASAP7_75t_R clock gate to give $clock_gate_master"
+    }
+    puts "cts: $swapped clock gates now $clock_gate_master"
+}
+
+# ----------------------------------------------------------------------------
 # Clock trunk
 # ----------------------------------------------------------------------------
 

@@ -20,6 +20,7 @@ set_dont_use $dont_use_cells
 # placement (place_channels: pairs of west and east memories). The soft
 # blockage leaves the channel's rows to the east memory's pin buffers,
 # which repair and legalisation may still place there.
+set channel_regions {}
 if {[info exists place_channels]} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -31,6 +32,7 @@ if {[info exists place_channels]} {
                          [expr {min([$west yMax], [$east yMax]) / double($dbu)}]]
         create_blockage -region $region -soft
         puts [format "place: soft blockage between %s and %s at %.2f %.2f %.2f %.2f um" {*}$pair {*}$region]
+        lappend channel_regions $region
     }
 }
 
@@ -42,6 +44,25 @@ if {[info exists place_routability] && $place_routability} {
     lappend place_options -routability_driven
 }
 global_placement {*}$place_options
+
+# A release that also closes the channels to repair (place_channels_closed)
+# turns them into hard blockages for the rest of this stage: legal
+# placement moves the cells that global placement left there out, and the
+# buffers that repair adds stay out. Nets between the logic west and east
+# of a memory pair then go round the memories, where repair had put their
+# buffers in the channel and their wires over the memories (specification,
+# section 14.5). The blockages go before the placement check, since they
+# cover the channels' taps.
+set closed_channels {}
+if {[info exists place_channels_closed] && $place_channels_closed} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach region $channel_regions {
+        lassign [lmap value $region { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        lappend closed_channels [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    }
+    puts "place: [llength $closed_channels] channels closed to legal placement and repair"
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -99,6 +120,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+foreach blockage $closed_channels {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
