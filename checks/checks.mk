@@ -160,3 +160,57 @@ report-power-levers:
 .PHONY: report-gated-share
 report-gated-share:
 	@python3 checks/gated_share.py $(POWER_SIGNOFF)/layout/final.v
+
+# ----------------------------------------------------------------------------
+# Path classes at the clock-tree stage
+# ----------------------------------------------------------------------------
+
+# The same classes on a build's clock-tree database, with the nets estimated
+# from placement and the clocks propagated through the built tree, the
+# memories' taps among it (review finding S4). CHECK_DESIGN_BUILD and
+# CHECK_BUILD name the build and the report's folder.
+.PHONY: report-paths-tree
+report-paths-tree:
+	$(MAKE) --no-print-directory report-paths CHECK_PATHS_LAYOUT=$(CHECK_DESIGN_BUILD)/cts.def \
+	    CHECK_PATHS_SPEF_SS=tree CHECK_PATHS_SPEF_FF=tree CHECK_PATHS_REPORT= CHECK_PATHS_LIBERTY=
+
+# ----------------------------------------------------------------------------
+# Port slack against the reference arrival
+# ----------------------------------------------------------------------------
+
+# Every port of the core clock timed with its neighbours clocked at the
+# integration notes' reference arrival (release 1.2's mean: 266.8 ps at SS,
+# 179.0 ps at FF), on the routed layout and sign-off's parasitics and views,
+# in both modes at both corners (review finding S3). Fails on a negative
+# setup or hold slack.
+PORT_REFERENCE_SS   ?= 266.8
+PORT_REFERENCE_FF   ?= 179.0
+PORT_REFERENCE_RUNS ?= func_SS shift_SS func_FF shift_FF
+PORT_REFERENCE_DIR   = $(CHECK_BUILD)/port_reference
+
+.PHONY: check-port-reference $(addprefix check-port-reference-,$(PORT_REFERENCE_RUNS))
+
+check-port-reference: $(addprefix check-port-reference-,$(PORT_REFERENCE_RUNS))
+	@cat $(addprefix $(PORT_REFERENCE_DIR)/,$(addsuffix .line,$(PORT_REFERENCE_RUNS))) > $(PORT_REFERENCE_DIR)/summary.rpt
+	@cat $(PORT_REFERENCE_DIR)/summary.rpt
+	@if grep -qv '^port_reference: PASS ' $(PORT_REFERENCE_DIR)/summary.rpt; then \
+	    echo "check-port-reference: FAIL"; exit 1; else echo "check-port-reference: PASS"; fi
+
+# Each run writes its verdict line, PASS or FAIL, and fails only where the
+# timer stopped; the summary above then judges them all.
+$(addprefix check-port-reference-,$(PORT_REFERENCE_RUNS)): check-port-reference-%: $(CHECK_PATHS_LAYOUT)
+	@mkdir -p $(PORT_REFERENCE_DIR)
+	@run=$*; mode=$${run%_*}; corner=$${run#*_}; \
+	    case $$corner in SS) spef=$(CHECK_PATHS_SPEF_SS); reference=$(PORT_REFERENCE_SS);; \
+	                     FF) spef=$(CHECK_PATHS_SPEF_FF); reference=$(PORT_REFERENCE_FF);; \
+	                     *)  echo "check-port-reference: no parasitics for corner $$corner"; exit 1;; esac; \
+	    rm -f $(PORT_REFERENCE_DIR)/$$run.line; \
+	    CHECK_LAYOUT=$(CHECK_PATHS_LAYOUT) CHECK_SPEF=$$spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_REFERENCE_PS=$$reference CHECK_LIBERTY_DIR=$(CHECK_PATHS_LIBERTY) \
+	    CHECK_REPORT=$(PORT_REFERENCE_DIR)/$$run.rpt \
+	    FLOW_BUILD=$(PORT_REFERENCE_DIR) FLOW_THREADS=$(CHECK_THREADS) \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/port_reference.tcl \
+	    > $(PORT_REFERENCE_DIR)/$$run.log 2>&1; \
+	    grep '^port_reference: \(PASS\|FAIL\) ' $(PORT_REFERENCE_DIR)/$$run.log > $(PORT_REFERENCE_DIR)/$$run.line \
+	        || { grep -E '^(Error|\[ERROR)' $(PORT_REFERENCE_DIR)/$$run.log; \
+	             echo "check-port-reference: $$run ended without a verdict, see $(PORT_REFERENCE_DIR)/$$run.log"; exit 1; }

@@ -13,8 +13,11 @@ set sides   $::env(CHECK_SIDES)
 set count   [expr {[info exists ::env(CHECK_PATH_COUNT)] ? $::env(CHECK_PATH_COUNT) : 20}]
 set out_dir $::env(FLOW_BUILD)
 
-# A placed layout has no wires, and its nets are then estimated.
-set placed [expr {$spef eq "placement"}]
+# A placed layout has no wires, and its nets are then estimated. At the
+# clock-tree stage (CHECK_SPEF=tree) the nets are estimated too, but the
+# clocks propagate through the built tree, the memories' taps among it.
+set tree   [expr {$spef eq "tree"}]
+set placed [expr {$spef eq "placement" || $tree}]
 
 # A release with constraint files of its own names their folder.
 set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
@@ -54,7 +57,23 @@ if {[file extension $layout] eq ".odb"} {
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
-if {$placed} {
+if {$tree} {
+    # The port budgets count from the tree's mean arrival, which needs the
+    # nets' estimates before the constraints; they are made again afterwards
+    # for the loads that the constraints set.
+    # The clock nets are estimated on M5, as the tree stage estimates them
+    # (tree_wire_layer of flow/backend_settings.tcl).
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set_operating_conditions -analysis_type on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    estimate_parasitics -placement
+} elseif {$placed} {
     # Before the tree the clocks are ideal, as in the placement stage.
     read_sdc $sdc
     source $platform/setRC.tcl
