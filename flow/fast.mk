@@ -126,6 +126,7 @@ signoff-run-2.0: fast-layout metal-layout
 
 signoff-checks-2.0:
 	$(MAKE) --no-print-directory checks-fast
+	$(MAKE) --no-print-directory port-reference-2.0
 	$(MAKE) --no-print-directory report-paths-fast
 	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_fast \
 	    LIBERTY_OLD_VIEWS=handoff LIBERTY_NEW_VIEWS=$(FAST_BUILD)/handoff
@@ -141,3 +142,9 @@ report-paths-fast:
 fast-handoff-commit: fast-handoff
 	mkdir -p handoff/release_2.0
 	cp $(addprefix $(FAST_BUILD)/handoff/,$(HANDOFF_COMMITTED)) handoff/release_2.0/
+
+# Port slack of 2.0's layout with the neighbours clocked at the reference
+# arrival (checks/port_reference.tcl, review finding S3)
+.PHONY: port-reference-2.0
+port-reference-2.0:
+	$(MAKE) --no-print-directory check-port-reference $(FAST_CHECKS)

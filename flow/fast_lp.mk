@@ -159,6 +159,7 @@ signoff-run-2.1: fast-lp-layout fast-layout
 signoff-checks-2.1:
 	$(MAKE) --no-print-directory fast-lp-same-source
 	$(MAKE) --no-print-directory checks-fast-lp
+	$(MAKE) --no-print-directory port-reference-2.1
 	$(MAKE) --no-print-directory fast-lp-clock-limit-mutant
 	$(MAKE) --no-print-directory report-paths-fast-lp
 	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_fast_lp \
@@ -227,3 +228,27 @@ fast-lp-clock-limit-mutant:
 	    grep -E '^clk +tree|^clock_tree:' build/checks_clock_limit_bad/clock_tree/clock_tree.log; \
 	    echo "fast-lp-clock-limit-mutant: PASS (the clock check failed on 2.0's tree)"; \
 	fi
+
+# Port slack of 2.1's layout with the neighbours clocked at the reference
+# arrival (checks/port_reference.tcl, review finding S3). 2.1's FF mean lies
+# 1.9 ps after the reference, and its hold from scan_in[13] to its chain's
+# first flop, +0.87 ps at sign-off, comes to about -1.0 ps there: the miss
+# stands in signoff/pending. The step passes only while the check fails on
+# that hold alone, at FF, so that it is seen to fail on 2.1's views and any
+# other change of 2.1's figures stops make signoff.
+PORT_REFERENCE_21_LOG := build/checks_fast_lp/port_reference.log
+
+.PHONY: port-reference-2.1
+port-reference-2.1:
+	@mkdir -p build/checks_fast_lp
+	@if $(MAKE) --no-print-directory check-port-reference $(FAST_LP_CHECKS) > $(PORT_REFERENCE_21_LOG) 2>&1; then \
+	    grep '^port_reference: ' $(PORT_REFERENCE_21_LOG); \
+	    echo "port-reference-2.1: FAIL (the check passed; the row in signoff/pending must go)"; exit 1; fi
+	@grep '^port_reference: ' $(PORT_REFERENCE_21_LOG) || { tail -n 5 $(PORT_REFERENCE_21_LOG); exit 1; }
+	@test $$(grep -c '^port_reference: \(PASS\|FAIL\) ' $(PORT_REFERENCE_21_LOG)) -eq $(words $(PORT_REFERENCE_RUNS)) \
+	    || { echo "port-reference-2.1: FAIL (a run ended without a verdict)"; exit 1; }
+	@if grep '^port_reference: FAIL ' $(PORT_REFERENCE_21_LOG) \
+	        | grep -qv '^port_reference: FAIL \(func\|shift\) FF worst setup [0-9][0-9.]* ps at [^ ]*, worst hold -[0-9.]* ps at scan_in\[13\],'; then \
+	    echo "port-reference-2.1: FAIL (a miss other than the listed hold at scan_in[13] at FF)"; exit 1; fi
+	@grep -q '^port_reference: FAIL ' $(PORT_REFERENCE_21_LOG)
+	@echo "port-reference-2.1: PASS (the check failed on 2.1's views at scan_in[13] at FF, the miss listed in signoff/pending)"

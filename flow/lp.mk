@@ -109,6 +109,7 @@ signoff-run-1.3: lp-layout metal-layout
 signoff-checks-1.3:
 	$(MAKE) --no-print-directory lp-proofs
 	$(MAKE) --no-print-directory checks-lp
+	$(MAKE) --no-print-directory port-reference-1.3
 	$(MAKE) --no-print-directory report-paths-lp
 	$(MAKE) --no-print-directory report-liberty-arcs CHECK_BUILD=build/checks_lp \
 	    LIBERTY_OLD_VIEWS=handoff LIBERTY_NEW_VIEWS=$(LP_BUILD)/handoff
@@ -124,3 +125,9 @@ report-paths-lp:
 lp-handoff-commit: lp-handoff
 	mkdir -p handoff/release_1.3
 	cp $(addprefix $(LP_BUILD)/handoff/,$(HANDOFF_COMMITTED)) handoff/release_1.3/
+
+# Port slack of 1.3's layout with the neighbours clocked at the reference
+# arrival (checks/port_reference.tcl, review finding S3)
+.PHONY: port-reference-1.3
+port-reference-1.3:
+	$(MAKE) --no-print-directory check-port-reference $(LP_CHECKS)
