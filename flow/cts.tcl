@@ -422,6 +422,35 @@ detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Trunk cells
+# ----------------------------------------------------------------------------
+
+# The trunk lies above the tree's root, so a slower cell on it moves every
+# sink of the tree alike, the memories among them, and leaves skew, the
+# memories' leads and every path between registers as they were. A release
+# that brings its mean arrival to the reference this way gives trunk
+# buffers, counted from the clock pin, cells of the same size and another
+# threshold (trunk_cell_swaps: index and cell), once the tree and its repair
+# stand (specification, section 14.5). No other release sets it.
+if {[info exists trunk_cell_swaps]} {
+    dict for {index master_name} $trunk_cell_swaps {
+        set cell   [lindex $trunk_cells $index]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$cell eq "" || $master eq "NULL"} {
+            error "cts: no trunk buffer $index or no cell $master_name"
+        }
+        if {[$master getWidth] != [[$cell getMaster] getWidth]} {
+            error "cts: $master_name is not the size of [[$cell getMaster] getName]"
+        }
+        set held [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        $cell swapMaster $master
+        $cell setDoNotTouch $held
+        puts "cts: trunk buffer [$cell getName] now $master_name"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Reports and checkpoint
 # ----------------------------------------------------------------------------
 

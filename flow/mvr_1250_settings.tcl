@@ -32,16 +32,25 @@ set place_channels_closed 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-
 # At 800 ps the builder put a root buffer (BUFx16f) alone behind the
 # trunk's last buffer, one stage more than 2.1's tree, and the registers
 # came 22 to 24 ps later (latency 294.0 to 313.0 ps at SS at the tree
 # stage, against 269.1 to 290.0). The RTL's 249 clock gates are RVT ICGx1
 # cells on nearly every register's clock path; their LVT cell is faster by
-# some 8 ps at SS (a swap on that tree moved the mean 8.3 ps). Given before
-# the tree is built, the builder drove the branches from the trunk as for
-# 2.1, and the mean at the registers came 266.5 ps at SS at the tree stage,
-# where 2.1's tree stage read 272.8 ps and its sign-off 271.7 ps: about
-# 265.3 ps at sign-off against the reference of 266.8 (specification,
-# section 14.5).
+# some 8 ps at SS. Given before the tree is built, the builder drove the
+# branches from the trunk as for 2.1 (specification, section 14.5).
 set clock_gate_master ICGx1_ASAP7_75t_L
+
+# The layout so built signed off (run 63) with the mean at the registers
+# at 257.6 ps at SS and 173.4 ps at FF on sign-off's parasitics, 9.2 and
+# 5.6 ps before the reference and outside the window. The trunk lies above the
+# tree's root, so a slower cell there moves every sink alike. Swapped on
+# that routed layout and timed on its sign-off parasitics, the LVT cell of
+# the trunk's second and third buffers gave 268.5 and 177.2 ps (+1.7 and
+# -1.8 ps); the first and second, 267.3 and 176.6 ps; all three, 272.6 and
+# 178.4 ps. The second and third take it once the tree and its repair
+# stand, so that placement, tree and repair stay as they were; given the
+# first buffer before the tree, the tree stage's repair placed differently
+# and the global route overflowed by one track (specification, section
+# 14.5).
+set trunk_cell_swaps {1 BUFx16f_ASAP7_75t_L 2 BUFx16f_ASAP7_75t_L}
