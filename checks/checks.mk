@@ -214,3 +214,30 @@ $(addprefix check-port-reference-,$(PORT_REFERENCE_RUNS)): check-port-reference-
 	    grep '^port_reference: \(PASS\|FAIL\) ' $(PORT_REFERENCE_DIR)/$$run.log > $(PORT_REFERENCE_DIR)/$$run.line \
 	        || { grep -E '^(Error|\[ERROR)' $(PORT_REFERENCE_DIR)/$$run.log; \
 	             echo "check-port-reference: $$run ended without a verdict, see $(PORT_REFERENCE_DIR)/$$run.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# The flow's extraction against sign-off's on one port's hold path
+# ----------------------------------------------------------------------------
+
+# The worst hold path from EXTRACTION_GAP_FROM in one mode and corner, on the
+# flow's parasitics and on sign-off's, side by side (review finding S3).
+EXTRACTION_GAP_FROM   ?= scan_in[13]
+EXTRACTION_GAP_MODE   ?= func
+EXTRACTION_GAP_CORNER ?= FF
+EXTRACTION_GAP_DIR     = $(CHECK_BUILD)/extraction_gap
+
+.PHONY: report-extraction-gap
+report-extraction-gap: $(CHECK_PATHS_LAYOUT)
+	@mkdir -p $(EXTRACTION_GAP_DIR)
+	@for side in flow signoff; do \
+	    if [ $$side = flow ]; then spef=$(CHECK_DESIGN_BUILD)/eco.spef; else spef=$(CHECK_PATHS_SPEF_$(EXTRACTION_GAP_CORNER)); fi; \
+	    CHECK_LAYOUT=$(CHECK_PATHS_LAYOUT) CHECK_SPEF=$$spef CHECK_MODE=$(EXTRACTION_GAP_MODE) \
+	    CHECK_CORNER=$(EXTRACTION_GAP_CORNER) CHECK_FROM='$(EXTRACTION_GAP_FROM)' \
+	    CHECK_LIBERTY_DIR=$(CHECK_PATHS_LIBERTY) CHECK_REPORT=$(EXTRACTION_GAP_DIR)/$$side.tsv \
+	    FLOW_BUILD=$(EXTRACTION_GAP_DIR) FLOW_THREADS=$(CHECK_THREADS) \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/extraction_gap.tcl \
+	        > $(EXTRACTION_GAP_DIR)/$$side.log 2>&1 \
+	        || { grep -E '^(Error|\[ERROR)' $(EXTRACTION_GAP_DIR)/$$side.log; exit 1; }; \
+	done
+	@python3 checks/extraction_gap.py $(EXTRACTION_GAP_DIR)/flow.tsv $(EXTRACTION_GAP_DIR)/signoff.tsv \
+	    | tee $(EXTRACTION_GAP_DIR)/gap.rpt
