@@ -776,3 +776,65 @@ signoff`` from a fresh clone (run 59, ``runs/015_release_2.1.rst``).
   proofs.
 - L7: power by group came to 81.95 mW against the forecast's 81.66 mW
   (``doc/release_2.1.rst``, section 3), so no further lever was sized.
+
+9. Release 3.0 review
+=====================
+
+The plan of release 3.0, the 1.25 GHz grade (specification, section 14),
+had four findings before its design work. The following table lists them
+in the same form. 3.0 sign-off names the checks of
+``signoff/mvr_1250.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Synthesis at 800 ps would overrun 2.1's routing margin, and a
+       ceiling from 3.0's own route could not catch it. On the 2.1
+       floorplan the cells may grow only from 6,881.0 to 6,968.1 um2
+       (54.6%), and each earlier 56 ps step grew them by about 2.5%, so
+       33.3 ps pro rata gives 54.65 to 54.67%, with the growth in the
+       lanes, where run 54 overflowed by one track.
+     - high
+     - The starting utilization at most 2.1's 54.6% and at most 3.0's
+       own headroom ceiling, whichever is lower, with area recovered at
+       synthesis and repair on classes with slack, and a timing patch's
+       registers counted in the same margin.
+     - ``make check-utilization`` and the headroom run in 3.0's run record
+   * - S2
+     - The power goal changed its basis: 2.1 was held to 1.3's 84.0 mW,
+       the draft gave 3.0 87.5 mW as the same energy a tile, and its
+       forecast scaled by frequency only.
+     - medium
+     - 3.0 is a speed grade like 2.0 and carries no power goal; its power
+       is stated for the top with the forecast by the measured 1.3-to-2.1
+       ratios (86.2 mW).
+     - the release note's power by group against that forecast
+   * - S3
+     - Port hold was judged against the layout's own mean arrival, not the
+       reference that the top uses. 2.1's FF mean is 180.9 ps and its
+       ``scan_in[13]`` hold +0.87 ps, so at the top that path has about
+       -1.0 ps, while the integration notes gave 0.9 ps to spare.
+     - medium
+     - A top-level port-slack check times every port with the neighbours
+       at the reference and fails on a negative slack; hold repair on port
+       paths leaves the arrival offset plus the extraction gap; the check
+       runs on 1.3, 2.0 and 2.1 too, and 2.1's note is corrected.
+     - that check, seen to fail on 2.1's views at ``scan_in[13]``
+   * - S4
+     - Judging the levers at placement misreads the thin classes: at 2.1
+       placement read the cost unit into the lanes 7.8 ps and the lanes
+       10.2 ps worse than sign-off, and the memory clock-gate enables
+       137 ps better, and moving the lane broadcast moved the tree's root.
+     - medium
+     - Classes and any timing patch are judged at the tree stage with
+       propagated clocks and the memory taps hung, with each class's
+       offset between 2.1's tree-stage and sign-off figures applied, and
+       the mean arrival is read again after any placement lever.
+     - the tree-stage class table in 3.0's run record beside sign-off's

@@ -813,9 +813,15 @@ average than 2.0's, and 4.9 and 1.9 ps later than the reference, so its
 input paths gain that much setup and lose that much hold against the
 budgets of section 2, and its output paths the other way round. The
 worst hold in the block is a scan input: from ``scan_in[13]`` to its
-chain's first flop at +0.9 ps at FF, with the constraints' minimum input
-delay of 0 ps after the mean clock arrival, so the top's path to
-``scan_in[13]`` has 0.9 ps of hold to spare at that budget. Its Liberty models are new: against release 2.0, 201
+chain's first flop at +0.9 ps at FF at sign-off, with the constraints'
+minimum input delay of 0 ps after the block's own mean clock arrival.
+Counted from the reference instead, as the top clocks the neighbours, that
+path has -1.03 ps at FF (``make port-reference-2.1``, section 14.4), so
+the top must give ``scan_in[13]`` a minimum delay of at least 1.1 ps after
+the neighbours' clock at 179.0 ps at FF; every other port of 2.1 meets the
+budgets at the reference (section 14.4). An earlier text of this section
+gave 0.9 ps to spare there, counted from 2.1's own mean, which the top
+does not see. Its Liberty models are new: against release 2.0, 201
 tables at SS and 207 at FF moved by more than 1 ps (``make
 report-liberty-arcs`` under ``make signoff``), so the top is timed again
 with them. Each model was written in a session of its own corner. The
@@ -823,3 +829,125 @@ power for the top's own budget and IR analysis is that of the table. Its
 saving rests on the kit's memory view, which charges clock energy on every
 edge (``doc/release_2.1.rst``, section 3), so with compiled memories that
 gate their own clock the top should budget nearer release 2.0's figure.
+
+14. The 1.25 GHz grade (release 3.0)
+====================================
+
+Release 3.0 is the 1.25 GHz grade: the RTL of releases 1.3 and 2.1 built
+again at 800 ps on the 2.1 floorplan. It is a drop-in for release 2.1, and
+so for 2.0, 1.3 and 1.2: the top changes nothing but the views it reads,
+which stand in ``handoff/release_3.0/``, and its power budget. A top at
+1.2 or 1.125 GHz may take it as well. The release note is
+``doc/release_3.0.rst``.
+
+14.1 What equals release 2.1
+----------------------------
+
+==============================  ===============================================================
+Item                            Release 3.0 against release 2.1
+==============================  ===============================================================
+Outline                         equal, 212.22 x 142.83 um (sign-off ``frozen``, ``outline``)
+Pins                            equal by shape (sign-off ``frozen``, ``pins``)
+Pin order                       equal (sign-off ``frozen``, ``pin_order``), and
+                                ``mvr_pins.txt`` equal byte for byte
+Abstract                        ``mvr.lef`` equal byte for byte, supply straps and
+                                blockages included
+Ports and registers             equal, bit for bit at the ports; the RTL is release 1.3's
+                                byte for byte (``make g1250-same-source``), proved against
+                                the 1.2 RTL (``make lp-proofs``)
+Cycles a tile                   equal, 3,328 without backpressure (3,344 at the worst
+                                with stalls)
+Constraints                     2.1's at 800 ps: the same port budgets (355 ps on
+                                ``s_axis``, 445 ps on ``m_axis``, 2.0 ns on APB, counted
+                                from the mean clock arrival), exceptions and clock-path
+                                slew limit of 100 ps on ``clk``
+Mean clock arrival              within 5 ps of release 1.2's at SS and FF, as 2.1's
+Hand-off constraints            equal but the period of ``clk`` (800 ps) and the registers
+                                named by ``-reference_pin``
+==============================  ===============================================================
+
+14.2 Release 3.0's own figures
+------------------------------
+
+The following table gives release 3.0's figures from sign-off runs 66 and
+67 (equal) and the project's checks on their parasitics (``make
+checks-1250``, ``make check-port-reference``).
+
+==========================================  ==============================
+Figure                                      Release 3.0
+==========================================  ==============================
+Power on the workload at TT                 85.18 mW (release 2.1: 81.95 mW),
+                                            of it 47.66 mW in the memories
+Leakage at TT                               1.05 mW (release 2.1: 1.05 mW)
+Mean ``clk`` arrival at the registers, SS   268.0 ps (release 1.2: 266.8, 2.1: 271.7)
+Mean ``clk`` arrival at the registers, FF   176.7 ps (release 1.2: 179.0, 2.1: 180.9)
+``clk`` arrival at the registers, SS        256.8 to 284.8 ps
+``clk`` arrival at the memories, SS         222.7 to 255.8 ps
+``apb_clk`` arrival at the registers, SS    51.2 to 53.3 ps
+Worst slew on the ``clk`` tree              88.7 ps at SS, 57.8 ps at FF (limit 100 ps)
+Static IR drop inside the block             1.40% on VDD, 1.28% on VSS
+SLVT share of cells                         20.85% (limit 35%; release 2.1: 20.75%)
+Starting utilization                        54.49% (ceiling 54.6%)
+Setup at SS, worst                          +28.4 ps, the cost unit into the lanes
+Hold at FF, worst                           +9.3 ps, a scan input inside the block
+Port slack against the reference            +44.4 ps setup at SS (``m_axis_tdata[18]``),
+                                            +10.4 ps hold at FF (``apb_pwdata[1]``,
+                                            at ``apb_clk``'s own mean), +14.6 ps hold at
+                                            FF on the other ports
+==========================================  ==============================
+
+The top that moves from release 2.1 to release 3.0 keeps the neighbours'
+clock at 266.8 ps (SS) and 179.0 ps (FF) after the ``clk`` pin. Release
+3.0's registers are clocked 3.7 ps earlier (SS) and 4.2 ps earlier (FF)
+on average than 2.1's, and +1.2 and -2.3 ps from the reference. Every port
+of 3.0 meets its budget with the neighbours at the reference, in both
+modes at SS and FF (section 14.4); no port needs a minimum delay beyond
+the budgets of section 2. Its Liberty models are new (``make
+report-liberty-arcs`` against 2.1's under ``make signoff``), so the top is
+timed again with them; each was written in a session of its own corner.
+Its power is stated for the top's budget and IR analysis and carries no
+goal. Like 2.1's, the memories' share rests on the kit's memory view,
+which charges clock energy on every edge, so with compiled memories that
+gate their own clock the top should budget nearer release 2.0's figure
+scaled to 1.25 GHz. The layout and its pictures are
+``doc/mvr_layout_3.0.png``.
+
+14.3 Clock gates and trunk
+--------------------------
+
+Release 3.0's 249 RTL clock gates are the LVT cell ``ICGx1_ASAP7_75t_L``
+of the same function as the RVT cell of the other releases, and its
+trunk's second and third buffers the LVT ``BUFx16f_ASAP7_75t_L``
+(specification, section 14.5). The gates' enables, test enables and
+registers are unchanged, and sign-off proves the netlist against the RTL
+as for every release.
+
+14.4 Port slack against the reference, every release
+----------------------------------------------------
+
+``make check-port-reference`` times every port on the routed layout and
+sign-off's parasitics with the neighbours of ``clk`` clocked at the
+reference (266.8 ps at SS, 179.0 ps at FF), keeping the early and late
+spread that sign-off gives the block's own reference register, and the
+APB ports at ``apb_clk``'s own mean. The following table gives the worst
+slack over all ports in mode ``func`` (``shift`` gives the same hold and
+only larger setup), from the checks under ``make signoff``.
+
+=========  ==============  =================================  ==============================  ========
+Release    Mean at SS, FF  Worst setup at SS                  Worst hold at FF                Verdict
+=========  ==============  =================================  ==============================  ========
+1.3        265.4, 176.2    +71.44 ps, ``s_axis_tuser[2]``     +6.28 ps, ``scan_in[10]``       pass
+2.0        269.3, 181.8    +40.89 ps, ``s_axis_tuser[2]``     +9.42 ps, ``apb_pwrite``        pass
+2.1        271.7, 180.9    +43.67 ps, ``m_axis_tdata[6]``     -1.03 ps, ``scan_in[13]``       fail
+3.0        268.0, 176.7    +44.38 ps, ``m_axis_tdata[18]``    +10.37 ps, ``apb_pwdata[1]``    pass
+=========  ==============  =================================  ==============================  ========
+
+Release 2.1's miss is the hold from ``scan_in[13]`` to the scan input of
+its chain's first flop (``u_cost.g_source[0].g_stage[7].word[30]``): +0.87
+ps at sign-off against 2.1's own mean, -1.03 ps against the reference,
+since 2.1's FF mean lies 1.9 ps after it. A top that takes 2.1 must give
+``scan_in[13]`` at least 1.1 ps of minimum delay after the neighbours'
+clock at FF; the miss stands in ``signoff/pending``, and ``make
+port-reference-2.1`` fails ``make signoff`` if 2.1's figures change in any
+other way. Section 13.2 is corrected accordingly. Releases 1.0 to 1.2 were
+not run through this check (1.2's mean is the reference itself).

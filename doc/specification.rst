@@ -1457,3 +1457,283 @@ clock arrival is held to 1.2's reference, as 2.0's is. Its ports behave as
 those of release 1.2 bit for bit with the same cycles a tile. Its timing
 views, power, leakage and SLVT share are its own (``doc/integration.rst``,
 section 13).
+
+14. Release 3.0, the 1.25 GHz grade
+===================================
+
+Some SoCs of the line run the converter's core clock at 1.25 GHz. Release
+3.0 is a third speed grade of ``mvr`` for them, closed at 800 ps at SS
+(0.63 V, 100 C), so that a field takes 5.6 ms (6.2 ms x 1.125 / 1.25) of
+the 8.3 ms. It carries release 2.1's sources, the 1.3 RTL (the 1.2 sources
+with ``lp/power.patch``), so it has the function of release 1.2 at the
+ports bit for bit at the same 3,328 cycles a tile. It is a new
+implementation from RTL: synthesis, placement, clock tree and routing at
+800 ps on the 2.1 floorplan (``flow/mvr_1250.mk``). It is a drop-in for
+release 2.1, and so for 2.0, 1.3 and 1.2: the same outline, pins and pin
+order, and the mean clock arrival at the registers within 5 ps of the
+integration reference. Releases 1.0 to 1.3, 2.0 and 2.1 stay as released.
+
+14.1 Targets
+------------
+
+The limits of release 3.0 are ``signoff/mvr_1250.limits.toml`` (level
+``mvr-1250``): every limit of release 2.1 (section 13.1) but those in the
+following table. The stream and APB budgets stay 355 ps in, 445 ps out and
+2.0 ns on APB, since the neighbours and the wire across the converter do
+not speed up, and so do the uncertainties (27 ps setup, 8 ps hold), 5%
+OCV, hold at SS and FF, insertion at most 350 ps, skew at most 80 ps with
+and without the memories, SLVT at most 35% of cells, static IR drop at
+most 3% a rail, M7 as the top routing layer, scan shift at 200 MHz, the
+100,000-cell ceiling, at most 3,400 cycles a tile and a die of at most
+30,312 um2.
+
+=====================================  ========================  ============================
+Item                                   Release 2.1               Release 3.0
+=====================================  ========================  ============================
+``clk`` in mode ``func``               0.833 ns                  0.800 ns
+Memory power for IR, a macro           8.6 and 3.2 mW            8.9 and 3.4 mW (8 and 3 mW
+                                                                 at 1.125 GHz scaled to
+                                                                 1.25 GHz, rounded up)
+Power on the workload at TT            at most 84.0 mW           no goal, stated (14.8)
+Clock-path slew on ``clk``             at most 100 ps (12%)      at most 100 ps (12.5%), in
+                                                                 3.0's own files
+Mean clock arrival at the registers    266.8 ps SS, 179.0 ps FF  the same, within 5 ps
+Utilization                            at most 54.6%             at most 54.6% and 3.0's own
+                                                                 ceiling (14.4)
+Outline, pins and pin order            those of rebuilt 2.0      those of rebuilt 2.1
+=====================================  ========================  ============================
+
+3.0's constraint files (``constraints/mvr_1250/mvr_func.sdc`` and
+``mvr_shift.sdc``) source the shared files, whose period the flow and
+sign-off set to 800 ps through ``MVR_CLK_PERIOD``, and add 2.1's
+clock-path slew limit of 100 ps on ``clk`` (section 13.5). The project's
+clock check reads them (``CHECK_SDC_DIR``), and every exception keeps the
+reason written beside it in the shared files. Like 2.0, the grade carries
+no power goal (design review, S2).
+
+14.2 Where the time goes
+------------------------
+
+The following table takes 2.1's worst slack by class at SS on sign-off's
+parasitics (run 56) and subtracts the 33.3 ps of period. The port classes
+lose all of it, since their budgets are absolute.
+
+==================================================  ===============  ==================
+Class                                               2.1 at 833 ps    Same delays, 800 ps
+==================================================  ===============  ==================
+Cost unit to lanes (``u_cost>g_lane``)              +37.3            +4.0
+Lanes                                               +42.0            +8.7
+Cost unit internal (the ring's select)              +43.2            +9.9
+Decision unit internal, output word                 +44.3            +11.0
+Belief adder to decision sum                        +54.7            +21.4
+Cost unit to belief adder, sequencer internal       +60.8            +27.5
+Cost unit to decision unit (the isolation AND)      +63.4            +30.1
+Memory writes                                       +67.9            +34.6
+Stream ports                                        +73.6            +40.3
+Memory clock-gate enables                           +79.1            +45.8
+==================================================  ===============  ==================
+
+No class fails at 2.1's delays, so no RTL change was planned. The three
+thin classes that run one after another (the cost unit's ring, the
+broadcast into the lanes' pair sums, the lanes) share one budget, so
+useful skew only moves time between them. The classes are judged at the
+clock-tree stage, with propagated clocks and the memory taps hung, on the
+nets' estimates (``make report-paths-tree``), and each class's offset
+between 2.1's tree-stage figure and its sign-off figure is added
+(``checks/class_table.py``), because placement with ideal clocks misread
+exactly these classes at 2.1 (design review, S4). The run record
+(``runs/016_release_3.0.rst``) gives the tree-stage table of each layout
+beside sign-off's. Every class passed so judged at every tree stage of
+3.0, so no timing patch was made and no SLVT lever was spent.
+
+14.3 Sources and proofs
+-----------------------
+
+The copy in ``build/mvr_1250/src`` is the 1.2 sources with the 1.1 and 1.2
+patches, ``lp/power.patch`` and any patch in ``mvr_1250/``, and its
+``design.json`` names every file of the copy with ``clk`` at 0.800 ns, so
+that the bench, the gate-level simulation and the power run at 800 ps.
+There is no timing patch, so ``mvr_1250/`` holds none and the copy's RTL
+is that of releases 1.3 and 2.1. ``make g1250-same-source``
+(``checks/same_source.py``) holds every file of the copy equal to the 1.3
+copy's byte for byte, and its ``design.json`` equal to 1.3's but for the
+folder its paths lead into and the period. It runs in CI and in ``make
+signoff``, and ``make g1250-same-source-mutant`` shows it failing on a copy
+with ``tests/cases/lp_override_bit.patch``. The proofs of release 1.3
+against release 1.2 (section 12.8) therefore hold for 3.0's RTL.
+
+A timing patch, had one been needed, would stand in ``mvr_1250/`` after
+the power patch, touch ``rtl/`` only, take its reason from a path report
+at the tree stage, be proved equal to the 1.3 copy at the ports (register
+by register where the registers pair, by induction where one has no
+partner), and run its proof, coverage and mutants in CI in chains of their
+own. Its registers would count against the utilization ceiling (14.4).
+
+14.4 Utilization ceiling
+------------------------
+
+3.0's synthesis at 800 ps gives 46,941 cells, 8,873 of them registers, and
+6,933.6 um2 of cells against 8,756.1 um2 of macros on the 2.1 core of
+207.90 x 138.51 um, a starting utilization of 54.49%. That is 52.6 um2
+(0.76%) over 2.1's 6,881.0 um2, where each earlier step of 56 ps had grown
+the synthesized cells by about 2.5% and the review had feared 54.65 to
+54.67% (S1). The ceiling is the lower of 2.1's 54.6% and the ceiling that
+3.0's own headroom run gives on its own clock-tree database
+(``make g1250-route-headroom``, the method of sections 11.4 and 13.4):
+
+============  ===========================
+Share         Gcell edges over capacity
+============  ===========================
+0.20          0 (the route stage)
+0.21          0
+0.22          0
+0.23          4
+0.24          8
+0.25          0
+0.26          6
+============  ===========================
+
+The first overflow comes at 0.23, so the worst edge's demand lies near
+0.77 of its tracks against the 0.80 that the route stage offers, a margin
+of (0.80 - 0.77) / 0.77 = 3.9%: the cells could grow to 7,204.0 um2, a
+ceiling of (7,204.0 + 8,756.1) / 28,796.2 = 55.4%. 2.1's 54.6% is lower
+and stays the ceiling (``flow/fast_lp_settings.tcl``, which 3.0's settings
+source). The floorplan check in CI and the utilization check in ``make
+signoff`` hold 3.0's synthesized design to it. The margin came only after
+the channels between the message memories were closed to placement's
+repair (14.5); before that, the route stage itself overflowed by one track
+on five gcell edges.
+
+14.5 Placement and clock tree
+-----------------------------
+
+3.0 keeps 2.1's floorplan, pin shapes, channel blockages in global
+placement and routability-driven placement (section 13.6), and 2.1's
+trunk: a buffer at most 105 um from the last, three buffers over about
+202 um. Three changes were made, each for a cause read at the tree stage
+or the global route (runs 60 to 65):
+
+- Channels closed to repair (``place_channels_closed``). At 800 ps the
+  global route overflowed by one track on five gcell edges of M6 over the
+  west message memory, next to its pin edge, where only M6 runs east and
+  west. Placement's repair had put buffers in the 5 um of rows between the
+  west and east message memories for nets between the logic west of the
+  pair and east of it, so their wires crossed the memory: 116 repair
+  buffers stood in that channel at the tree stage (2.1: 74), and 418 nets
+  spanned the west memory (2.1: 331). For the rest of the placement stage
+  the two channels are hard blockages, so legal placement moves the cells
+  that global placement left there out, and repair's buffers stay out; the
+  blockages go before the placement check. The tree stage's repair may
+  still use the channels (88 repair buffers there at the tree stage), and
+  the global route then left no edge over capacity.
+- LVT clock gates (``clock_gate_master``). With the RTL's RVT clock gates
+  (``ICGx1_ASAP7_75t_R``) the tree builder put a root buffer alone behind
+  the trunk's last buffer, one stage more than 2.1's tree, and the
+  registers came 22 to 24 ps later (294.0 to 313.0 ps at SS at the tree
+  stage, 2.1: 269.1 to 290.0 ps). Taking that stage out again by script
+  (the root buffer or the trunk's last buffer) left a memory's clock after
+  its earliest feeder's or a memory on the trunk net, 113.7 ps of skew with
+  the memories. The 249 clock gates stand on nearly every register's clock
+  path; their LVT cell of the same function is faster by some 8 ps at SS.
+  Given before the tree is built, the builder drove the first branches
+  from the trunk as for 2.1. The gates' function, ports and enables are
+  unchanged, the netlist is proved against the RTL as before, and their
+  share of the cells is 0.4%.
+- Late trunk cells (``trunk_cell_swaps``). The layout so built signed off
+  (run 63) with the mean at the registers at 257.6 ps at SS and 173.4 ps at
+  FF on sign-off's parasitics, 9.2 and 5.6 ps before the reference and
+  outside the window; the flow's own extraction read 255.1 and 170.8 ps, so
+  3.0's offset from the flow to sign-off is +2.5 and +2.6 ps, not 2.1's
+  +5.6 and +5.5 ps. The trunk lies above the tree's root, so a slower cell
+  there moves every sink alike and leaves skew, the memories' leads and
+  every path between registers as they are. Swapped on that routed layout
+  and timed on its sign-off parasitics, the LVT cell of the trunk's second
+  and third buffers gave 268.5 and 177.2 ps, +1.7 and -1.8 ps from the
+  reference, the middle of the window for both corners (the first and
+  second: +0.5 and -2.5 ps; all three: +5.8 ps at SS). The flow swaps them
+  once the tree and its repair stand, so that placement, tree and repair
+  stay as in run 63. Given the first trunk buffer before the tree instead,
+  the tree stage's repair placed differently and the global route
+  overflowed by one track among the lanes (run 64).
+
+Every release but 3.0 leaves the three settings unset, and its layout is
+as released (``make signoff`` compares each final DEF with its SHA-256).
+The clock check judges 3.0's tree on sign-off's parasitics: every pin of
+``clk``'s tree at most 100 ps at SS and FF in both modes with ``scan_en``
+free in shift, insertion at most 350 ps, skew at most 80 ps with and
+without the memories, and the mean arrival within 5 ps of 266.8 and 179.0
+ps.
+
+14.6 Port timing against the reference
+--------------------------------------
+
+Sign-off times the port budgets from the layout's own mean arrival (the
+register that signoff's ``at_mean_arrival`` picks), but the top clocks the
+neighbours at the integration reference, 266.8 ps at SS and 179.0 ps at
+FF. An input then loses hold at the top by the amount that the layout's
+mean lies after the reference, and an output by the amount that it lies
+before (design review, S3). ``make check-port-reference``
+(``checks/port_reference.tcl``) times every port of the core clock on the
+routed layout, sign-off's parasitics and views, in both modes at SS and
+FF, with the budgets counted from a virtual clock at the reference that
+keeps the early and late spread of sign-off's reference register, and
+fails on a negative setup or hold slack. The APB ports keep the layout's
+own mean, since the notes give no reference for ``apb_clk``, and the reset
+ports count from their own edge as in the constraints. It gates 3.0 in
+``make signoff`` and runs on the layouts of 1.3, 2.0 and 2.1 there too. On
+2.1 it fails as the review foresaw, -1.03 ps at FF from ``scan_in[13]`` to
+its chain's first flop: that miss stands in ``signoff/pending``, ``make
+port-reference-2.1`` requires exactly it, and the integration notes give
+the minimum delay that the top must give that port (section 13 there).
+
+The flow repairs hold on every path, the port paths among them, to a
+margin of 10 ps on its own extraction. At the top, a port path needs the
+arrival offset (at most 5 ps by the window, 1.8 ps at FF for 3.0) and the
+gap between the flow's and sign-off's extraction of that path (5.4 ps at
+2.1), 7.2 ps in all for 3.0, inside the margin. ``make
+report-extraction-gap`` times one port's worst hold path on both
+extractions pin by pin; its figures and the gap's cause are in the run
+record and the release note.
+
+14.7 Scan
+---------
+
+The 16 chains, their swap and stitching are those of 2.1. The shift
+simulation runs through every chain on 3.0's final netlist, the four-state
+check runs on the RTL and on the final netlist (``make checks-1250``), and
+hold is judged at SS and FF.
+
+14.8 Power forecast
+-------------------
+
+The forecast scales 2.1's measured groups (run 57) by each group's ratio
+between 1.3 and 2.1 (the same RTL, 889 to 833 ps), taken pro rata for the
+33.3 ps step, so that the growth of resynthesis is included. The ratios
+between 1.2 and 2.0 give 86.0 mW.
+
+================================  ===========  ============
+Group (mW)                        2.1 measured 3.0 forecast
+================================  ===========  ============
+Stated memory power               33.20        34.80 (2 x 8.9 + 5 x 3.4)
+Memory views                      12.38        12.86
+Lanes' logic                      11.70        12.76
+Clock buffers and gates           7.71         8.25
+Other registers and logic         16.96        17.5
+Total                             81.95        about 86.2
+================================  ===========  ============
+
+The figure is stated for the top's power budget and IR analysis and held
+to no goal, and no lever may move a port value or a cycle count. Power by
+group after the layout stands against it in ``doc/release_3.0.rst``.
+
+14.9 What the integrator sees
+-----------------------------
+
+Release 3.0 is a drop-in for release 2.1. Its outline, pin shapes and pin
+order equal those of the rebuilt 2.1 layout (sign-off's ``frozen`` check
+with ``pins``, ``pin_order`` and ``outline``), its abstract
+(``handoff/release_3.0/mvr.lef``) and pin order equal 2.1's byte for byte,
+its constraints are 2.1's at 800 ps, and its mean clock arrival is held to
+1.2's reference. Its ports behave as those of release 1.2 bit for bit with
+the same cycles a tile. Its timing views, power, leakage and SLVT share are
+its own (``doc/integration.rst``, section 14).
