@@ -838,3 +838,39 @@ in the same form. 3.0 sign-off names the checks of
        offset between 2.1's tree-stage and sign-off figures applied, and
        the mean arrival is read again after any placement lever.
      - the tree-stage class table in 3.0's run record beside sign-off's
+
+Each test of the table was run on the release 3.0 layout, in 3.0 sign-off
+runs 66 and 67, the project's checks on their parasitics and ``make
+signoff`` from a fresh clone (run 68, ``runs/016_release_3.0.rst``).
+
+- S1: synthesis at 800 ps gave 6,933.6 um2 of cells, 0.76% over 2.1's, a
+  starting utilization of 54.49%. ``make g1250-route-headroom`` on 3.0's
+  clock-tree database found the first overflow at 0.23 of the tracks taken
+  away, a margin of 3.9% and a ceiling of 55.4%, so 2.1's 54.6% stays the
+  ceiling, and ``make check-utilization`` passed (54.49% against 54.6%).
+  The route stage itself overflowed by one track on five edges over the
+  west message memory until the memory channels were closed to placement's
+  repair (runs 60 to 63), and once more on one edge among the lanes when
+  a trunk cell was changed before the tree (run 64). No area was recovered
+  and no timing patch made.
+- S2: 3.0 carries no power goal. Power by group came to 85.18 mW against
+  the forecast's 86.2 mW (``doc/release_3.0.rst``, section 3), the lanes'
+  logic 1.0 mW under it.
+- S3: ``make check-port-reference`` passed on 3.0 (+44.38 ps setup at SS,
+  +10.37 ps hold at FF at the worst), on 1.3 and on 2.0, and failed on 2.1
+  at ``scan_in[13]`` with -1.03 ps at FF, which ``make port-reference-2.1``
+  requires and ``signoff/pending`` lists; ``doc/integration.rst`` section
+  13.2 is corrected and section 14.4 gives all four. The flow's hold
+  margin of 10 ps covers the arrival offset (at most 2.3 ps at 3.0) and the
+  extraction gap, which ``make report-extraction-gap`` traced: 1.82 ps on
+  3.0's worst core-clock port path and 2.48 ps on 2.1's ``scan_in[13]``,
+  where the data path's nets are faster and the capture clock slightly
+  later on sign-off's extraction; of 2.1's 5.4 ps, 2.95 ps lie between the
+  flow's timer and OpenROAD's on the same extraction.
+- S4: every layout of 3.0 was judged at the tree stage with 2.1's offsets
+  (runs 60 to 65); the table of the kept layout stands beside sign-off's
+  in ``doc/release_3.0.rst``, section 4. The worst class was judged at
+  +27.99 ps and signed off at +28.36 ps. The mean arrival was read again
+  after each placement and tree lever, and the tree stage's estimate of it
+  proved 8.9 ps off sign-off's at run 63, so the trunk cells were chosen on
+  the routed layout's sign-off parasitics.

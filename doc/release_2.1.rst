@@ -306,3 +306,151 @@ cells may grow from 6,881.0 to 6,968.1 um2, a utilization of
 - Flat timing of a top with 2.1's views.
 - Everything listed as not run for releases 1.0 to 1.2
   (``doc/release_1.2.rst``, section 6).
+
+
+9. Targets and results
+======================
+
+The following text and table are the README's at release 2.1 (commit
+``d5722a5``), moved here when the README was shortened for release 3.0.
+
+The following table gives every target of release 2.1 against its
+measured figure, from the release run 58 on commit ``9d47cdc`` (the
+same figures as the recorded run 57) and the project's checks on the
+parasitics of runs 56 and 59, which gave the same figures (`make
+checks-fast-lp`), with release 2.0's figure (runs 36 and
+37, commit ``3556806``) beside it. The limits of both are the same but the
+power goal, the clock-path slew limit and the utilization ceiling. The
+tables of releases 1.3 and 1.2 are in ``doc/release_1.3.rst`` and
+``doc/release_1.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.1
+     - Release 2.0
+     - Source
+   * - Power on the workload at TT
+     - 2.1: at most 84.0 mW
+     - 81.95 mW
+     - 100.50 mW
+     - sign-off ``power``, ``goals``
+   * - Setup at SS, 5% OCV, 27 ps uncertainty
+     - slack 0 or more
+     - +37.3 ps
+     - +25.7 ps
+     - sign-off ``slack``
+   * - Hold at SS and FF, 8 ps uncertainty
+     - slack 0 or more
+     - +26.3 ps at SS, +0.9 ps at FF
+     - +21.7, +9.4 ps
+     - sign-off ``slack``
+   * - Clock insertion delay
+     - at most 350 ps
+     - 272 ps mean (sign-off), 291 ps at the latest register (own check, SS)
+     - 269, 284 ps
+     - sign-off ``clocks``, ``make check-clock``
+   * - Mean clock arrival against 1.2
+     - within 5 ps at SS and FF
+     - +4.9 ps at SS (271.7 ps), +1.9 ps at FF (180.9 ps)
+     - +2.5, +2.8 ps
+     - ``make check-clock``
+   * - Clock skew
+     - at most 80 ps
+     - 30.9 ps at the registers, 58.3 ps with the memories (own check, SS)
+     - 24.4, 59.0 ps
+     - ``make check-clock``
+   * - Clock slew at the register clock pins
+     - at most 60 ps at TT
+     - 31.1 ps
+     - 28.1 ps
+     - sign-off ``clocks``
+   * - Clock slew at every tree pin
+     - 2.1: at most 100 ps at SS and FF in both modes
+     - 76.9 ps at SS, 59.6 ps at FF
+     - 104.7 ps at SS (no limit)
+     - ``make check-clock`` with 2.1's files
+   * - SLVT share of cells
+     - at most 35%
+     - 20.75%
+     - 18.95%
+     - ``make check-vt``
+   * - Static IR drop per rail
+     - at most 3%
+     - 1.86% (VDD), 1.67% (VSS)
+     - 1.54%, 1.48%
+     - sign-off ``ir``
+   * - Throughput, no backpressure
+     - at most 3,400 cycles a tile
+     - 3,328
+     - 3,328
+     - bench ``test=workload``
+   * - Stalled run matches unstalled
+     - bit for bit, 3,400 cycles a tile plus stalls
+     - matched, 3,344 net
+     - matched, 3,344
+     - bench ``test=stalls``
+   * - Function against 1.2
+     - equal at the ports
+     - 1.3's sources byte for byte, proved against 1.2
+     - 1.2's sources
+     - ``make fast-lp-same-source``, ``make lp-proofs``
+   * - Override count
+     - exact against the model in all 12 runs
+     - matched, 0 at lambda 0 and 215 at lambda 255
+     - matched, 0 and 215
+     - bench, all runs
+   * - Framing-error count
+     - saturates at 255, exact against the model
+     - matched
+     - matched
+     - bench ``test=malformed``
+   * - Outline
+     - die at most 30,312 um2
+     - 30,311 um2 (212.22 x 142.83 um)
+     - 30,311 um2
+     - sign-off ``goals``
+   * - Pins, pin order, outline
+     - 2.1: unchanged against 2.0
+     - unchanged; LEF and pin order equal byte for byte
+     - unchanged against 1.2
+     - sign-off ``frozen``
+   * - Starting utilization
+     - 2.1: at most 54.6% (own global route), 2.0: 55.0%
+     - 54.30%
+     - 54.38%
+     - ``make check-utilization``
+   * - Coverage of the RTL
+     - 90% of lines and branches
+     - 100%, 98.7%
+     - 100%, 98.7%
+     - sign-off ``coverage``
+   * - Mutants caught
+     - 85% of 30, 70% of 20
+     - 100%, 95%
+     - 100%, 95%
+     - sign-off ``mutants``
+   * - Size
+     - planned 50,000 cells
+     - 46,324 synthesized (K = 8)
+     - 47,384
+     - sign-off ``size``
+   * - Scan shift
+     - all 16 chains
+     - 16 chains pass
+     - 16 chains pass
+     - ``make check-scan``
+   * - Control outputs four-state
+     - no X or Z after reset
+     - none on the RTL and on the final netlist
+     - none on the RTL
+     - ``make check-x``, ``make check-x-netlist-fast-lp``
+
+
+Of release 2.1's 81.95 mW, the memories take 45.6 mW, 33.2 mW of it the
+power stated for them. The memory clock gates save 11.4 mW against 2.0
+because the kit's memory view charges clock energy on every edge, enabled
+or not, so that saving and every figure that rests on the SRAM macros'
+typical-only timing and power views are estimates.

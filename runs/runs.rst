@@ -77,6 +77,17 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 57     2.1 sign-off  46,324      +37.3     0          +0.9      0         0      8,438.6     ``015_release_2.1.rst``
 58     2.1 sign-off  46,324      +37.3     0          +0.9      0         0      8,438.6     ``015_release_2.1.rst``
 59     all levels    46,324      +37.3     0          +0.9      0         0      8,438.6     ``015_release_2.1.rst``
+60     3.0 place     46,941      +18.6     0          +19.3     n/a       n/a    8,070.0     ``016_release_3.0.rst``
+60     3.0 route     46,941      n/a       n/a        n/a       5 edges   n/a    n/a         ``016_release_3.0.rst``
+61     3.0 tree      46,941      +19.5     0          +18.2     n/a       n/a    n/a         ``016_release_3.0.rst``
+62     3.0 route     46,941      +10.3     0          +15.6     5 edges   n/a    n/a         ``016_release_3.0.rst``
+63     3.0 place     46,941      +19.4     0          +19.3     n/a       n/a    8,072.6     ``016_release_3.0.rst``
+63     3.0 sign-off  46,934      +29.5     0          +9.8      0         0      8,507.9     ``016_release_3.0.rst``
+64     3.0 route     46,941      n/a       n/a        n/a       1 edge    n/a    n/a         ``016_release_3.0.rst``
+65     3.0 ECO       46,941      +21.6     0          +10.1     0         0      n/a         ``016_release_3.0.rst``
+66     3.0 sign-off  46,934      +28.4     0          +9.3      0         0      8,508.0     ``016_release_3.0.rst``
+67     3.0 sign-off  46,934      +28.4     0          +9.3      0         0      8,508.0     ``016_release_3.0.rst``
+68     all levels    46,934      +28.4     0          +9.3      0         0      8,508.0     ``016_release_3.0.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 
 Hold before the clock tree is shown for reference only, since the tree and
@@ -127,7 +138,20 @@ trial sign-off, which failed only its record check; 57 recorded the
 ``mvr-fast-lp`` figures; 58 was the release run; and 59 was ``make
 signoff`` from a fresh clone, which signs off all six releases (its row
 gives the 2.1 figures). Their overflow column gives the global route's
-edges over capacity, and run 54's placed area was not read.
+edges over capacity, and run 54's placed area was not read. Runs 60 to 68 are those of release 3.0, the
+1.25 GHz grade (``signoff/mvr_1250.toml``): 60 is its first layout with
+2.1's settings, stopped at the global route; 61 took the tree's extra stage
+out by script, judged at the tree stage; 62 gave the clock gates their LVT
+cell, stopped at the global route; 63 closed the memory channels to
+placement's repair, was routed and signed off with ``--record`` (its
+record later replaced) and failed only the project's clock-arrival check;
+64 gave the first trunk buffer its LVT cell before the tree, stopped at the
+global route; 65 swapped the second and third trunk buffers after the
+tree, the layout that was kept; 66 recorded the ``mvr-1250`` figures; 67
+was the release run; and 68 was ``make signoff`` from a fresh clone,
+which signs off all seven releases (its row gives the 3.0 figures). Their
+timing is at 800 ps; the tree rows give the tree stage's own slack, with
+propagated clocks.
 
 2. Size
 =======
