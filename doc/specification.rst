@@ -1711,16 +1711,16 @@ between 1.3 and 2.1 (the same RTL, 889 to 833 ps), taken pro rata for the
 33.3 ps step, so that the growth of resynthesis is included. The ratios
 between 1.2 and 2.0 give 86.0 mW.
 
-================================  ===========  ============
-Group (mW)                        2.1 measured 3.0 forecast
-================================  ===========  ============
-Stated memory power               33.20        34.80 (2 x 8.9 + 5 x 3.4)
-Memory views                      12.38        12.86
-Lanes' logic                      11.70        12.76
-Clock buffers and gates           7.71         8.25
-Other registers and logic         16.96        17.5
-Total                             81.95        about 86.2
-================================  ===========  ============
+================================  ============  ==========================
+Group (mW)                        2.1 measured  3.0 forecast
+================================  ============  ==========================
+Stated memory power               33.20         34.80 (2 x 8.9 + 5 x 3.4)
+Memory views                      12.38         12.86
+Lanes' logic                      11.70         12.76
+Clock buffers and gates           7.71          8.25
+Other registers and logic         16.96         17.5
+Total                             81.95         about 86.2
+================================  ============  ==========================
 
 The figure is stated for the top's power budget and IR analysis and held
 to no goal, and no lever may move a port value or a cycle count. Power by
