@@ -102,20 +102,20 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 # ----------------------------------------------------------------------------
 
 # The reset ports have no budget and count from their own ideal clock edge,
-# not from the tree's mean arrival. The asserted reset also clears
-# s_axis_tready, m_axis_tvalid and apb_pready through the synchronizers'
-# asynchronous clear, and the bound below then measures that port-to-port
-# path without the tree's latency at the input.
+# not from the tree's mean arrival. Each pin reaches the registers through
+# the two flops of its synchronizer, which it enters and leaves on its own
+# clock's edges. The pin also gates s_axis_tready, m_axis_tvalid and
+# apb_pready directly, so that these fall with it, and the bounds below
+# measure those port-to-port paths without the tree's latency at the input.
 set_input_delay 0 -clock clk     [get_ports rst_n]
 set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
 
-# The core reset asserts asynchronously and releases through its synchronizer,
-# so its port path is bounded to one clk period instead of a budget.
+# Core reset paths bounded to one clk period instead of a budget
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# An asynchronous assertion has no hold relation to clk.
+# The pin is asynchronous to clk, so it has no hold relation.
 set_false_path -hold -from [get_ports rst_n]
 
-# The APB reset works the same way in its domain, bounded to one apb_clk period.
+# APB reset paths bounded to one apb_clk period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
-# An asynchronous assertion has no hold relation to apb_clk.
+# The pin is asynchronous to apb_clk, so it has no hold relation.
 set_false_path -hold -from [get_ports apb_rst_n]

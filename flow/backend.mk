@@ -118,9 +118,8 @@ $(HANDOFF_VIEWS) &: $(BUILD)/handoff.stamp
 # Committed copies of the hand-off views
 # ----------------------------------------------------------------------------
 
-# The integration owner finds the current release's views in handoff/ and
-# those of release 1.0 in handoff/release_1.0/; sign-off holds each equal to
-# the views just built. GDS, netlist and parasitics stay in the build.
+# handoff/ holds the views of release 1.2, and handoff/release_R/ those of
+# each other release R; sign-off holds each equal to the views just built. GDS, netlist and parasitics stay in the build.
 HANDOFF_COMMITTED := mvr.lef mvr.sdc mvr_pins.txt mvr_ss.lib mvr_ff.lib
 
 .PHONY: handoff-commit

@@ -13,8 +13,8 @@ set db    [ord::get_db]
 
 # Every DFFHQN becomes the SDFH of its drive and threshold, with its data,
 # clock and output nets kept. SE joins scan_en now; SI stays open until the
-# chains are stitched after global placement. The asynchronous flops of the
-# reset synchronizers have no scan twin and stay as they are.
+# chains are stitched after global placement. The two flops of each reset
+# synchronizer are plain flops of their clock and are swapped as well.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
