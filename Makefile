@@ -155,9 +155,9 @@ SIGNOFF_BUILD := build/signoff/$(DESIGN)
 # 1.2 GHz grade (2.0) is built again from its RTL in build/mvr_fast
 # (flow/fast.mk), release 1.3, the low-power build of 1.2, in build/mvr_lp
 # (flow/lp.mk), release 2.1, the low-power grade, in build/mvr_fast_lp
-# (flow/fast_lp.mk), and release 3.0, the 1.25 GHz grade, in build/mvr_1250
+# (flow/fast_lp.mk), and release 3.1, the 1.25 GHz grade, in build/mvr_1250
 # (flow/mvr_1250.mk). A sign-off run of 2.0 or 1.3 reads the rebuilt 1.2
-# DEF for its frozen check, one of 2.1 the rebuilt 2.0 DEF, and one of 3.0
+# DEF for its frozen check, one of 2.1 the rebuilt 2.0 DEF, and one of 3.1
 # the rebuilt 2.1 DEF.
 ECO_SIGNOFF_BUILD := build/signoff/mvr-eco
 
@@ -168,7 +168,7 @@ ECO_CHECKS := CHECK_DESIGN_BUILD=$(ECO_BUILD) CHECK_BUILD=build/checks_eco \
               CHECK_CLOCK_SPEF_FF=$(ECO_SIGNOFF_BUILD)/parasitics/FF.spef \
               XCHECK_RTL="$(ECO_RTL) $(sort $(wildcard rtl/model/*.v))"
 
-SIGNOFF_RELEASES := 1.0 1.1 1.2 2.0 1.3 2.1 3.0
+SIGNOFF_RELEASES := 1.0 1.1 1.2 2.0 1.3 2.1 3.1
 
 .PHONY: $(foreach release,$(SIGNOFF_RELEASES),signoff-$(release) signoff-run-$(release) signoff-checks-$(release)) \
         checks-eco report-paths-eco checks-metal report-paths-metal
@@ -300,8 +300,11 @@ ci-sim:
 # and each runs its steps in order. Release 2.1's copy equals 1.3's, so its
 # chain runs the design and the bench at 833 ps, the byte check against
 # the 1.3 copy and that check on a changed copy, then its flow through
-# placement, equivalence check and early sign-off. Release 3.0's chain does
-# the same at 800 ps.
+# placement, equivalence check and early sign-off. Release 3.1 runs the
+# RTL checks with coverage and mutants on its copy at 800 ps in one chain,
+# and in the other the byte check against the 1.3 copy but for its own
+# patches, that check on a changed copy, the bench's tests of the mend on
+# the copy without it, its flow, equivalence check and early sign-off.
 CI_1.0        := ci-sim ci-flow equiv early
 CI_1.1        := ci-sim-eco
 CI_1.2        := ci-sim-metal
@@ -311,14 +314,15 @@ CI_1.3_FLOW   := ci-flow-lp lp-equiv lp-early
 CI_1.3_PROOFS := lp-proofs
 CI_2.1        := ci-sim-fast-lp fast-lp-same-source fast-lp-same-source-mutant \
                  ci-flow-fast-lp fast-lp-equiv fast-lp-early
-CI_3.0        := ci-sim-1250 g1250-same-source g1250-same-source-mutant \
+CI_3.1_SIM    := ci-sim-1250
+CI_3.1        := g1250-same-source g1250-same-source-mutant g1250-bench-unmended \
                  ci-flow-1250 g1250-equiv g1250-early
 
-CI_CHAINS := 1.0 1.1 1.2 2.0 1.3 1.3_FLOW 1.3_PROOFS 2.1 3.0
+CI_CHAINS := 1.0 1.1 1.2 2.0 1.3 1.3_FLOW 1.3_PROOFS 2.1 3.1_SIM 3.1
 
 # Threads of every step in a chain. The proofs keep their own pinned 4
-# threads, and the flow and equivalence steps of 2.0, 1.3, 2.1 and 3.0
-# their pinned 8, so CI places each as its release build does. The sum is 21 on
+# threads, and the flow and equivalence steps of 2.0, 1.3, 2.1 and 3.1
+# their pinned 8, so CI places each as its release build does. The sum is 23 on
 # the 15 cores of the CI machine, and 5 or 6 higher while one of those flow
 # steps runs.
 CI_THREADS_1.0        := 3
@@ -329,13 +333,14 @@ CI_THREADS_1.3        := 2
 CI_THREADS_1.3_FLOW   := 2
 CI_THREADS_1.3_PROOFS := 4
 CI_THREADS_2.1        := 2
-CI_THREADS_3.0        := 2
+CI_THREADS_3.1_SIM    := 2
+CI_THREADS_3.1        := 2
 
 # Prerequisites of more than one chain, made once before the chains start
 # and then held as they are in every chain (make -o), because two makes
 # would both rewrite their content stamps. The 1.3 chains share the
 # patched copy, the proofs read the 1.2 copy too, and the byte checks of 2.1
-# and 3.0 read the 1.3 copy beside their own.
+# and 3.1 read the 1.3 copy beside their own.
 CI_SHARED         := metal-source lp-source fast-lp-source g1250-source
 CI_THREADS_SHARED := 4
 

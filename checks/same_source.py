@@ -4,11 +4,12 @@
 # ============================================================================
 
 # Release 2.1 has no RTL patch of its own, so every file of its copy must
-# equal the 1.3 copy's byte for byte. Only design.json may differ, and only
-# in the folder its paths lead into and in the period of clk; the check
-# reads both descriptions, maps the reference's folder and period to the
-# copy's, and then wants them equal. Anything else, or a missing folder,
-# file or key, fails.
+# equal the 1.3 copy's byte for byte. Release 3.1 may differ only in the
+# files that its own patches name. design.json may differ only in the
+# folder its paths lead into and in the period of clk; the check reads both
+# descriptions, maps the reference's folder and period to the copy's, and
+# then wants them equal. Anything else, or a missing folder, file or key,
+# fails.
 
 import argparse
 import json
@@ -20,7 +21,21 @@ parser.add_argument("--reference", required=True, help="source folder of the cop
 parser.add_argument("--copy", required=True, help="source folder of the copy under check")
 parser.add_argument("--period-ps", type=int, nargs=2, required=True,
                     metavar=("REFERENCE", "COPY"), help="period of clk in each copy")
+parser.add_argument("--patches", nargs="*", default=[],
+                    help="the copy's own patches, whose files may differ")
 arguments = parser.parse_args()
+
+
+def patched_files(paths):
+    named = set()
+    for path in paths:
+        with open(path) as stream:
+            files = {line[len("+++ b/"):].split("\t")[0].strip()
+                     for line in stream if line.startswith("+++ b/")}
+        if not files:
+            raise SystemExit(f"same_source: FAIL (no file named in {path})")
+        named |= files
+    return named
 
 
 def files_under(root):
@@ -36,6 +51,7 @@ def files_under(root):
 
 reference_files = files_under(arguments.reference)
 copy_files = files_under(arguments.copy)
+patched = patched_files(arguments.patches)
 faults = []
 
 for name in sorted(reference_files - copy_files):
@@ -45,7 +61,7 @@ for name in sorted(copy_files - reference_files):
 
 compared = 0
 for name in sorted(reference_files & copy_files):
-    if name == "design.json":
+    if name == "design.json" or name in patched:
         continue
     with open(os.path.join(arguments.reference, name), "rb") as stream:
         reference = stream.read()
@@ -95,6 +111,6 @@ if "design.json" in reference_files & copy_files:
 for fault in faults:
     print(f"same_source: {fault}")
 verdict = "FAIL" if faults else "PASS"
-print(f"same_source: {verdict} ({compared} files compared, {len(faults)} faults, "
+print(f"same_source: {verdict} ({compared} files compared, {len(patched)} patched, {len(faults)} faults, "
       f"{arguments.copy} against {arguments.reference})")
 sys.exit(1 if faults else 0)

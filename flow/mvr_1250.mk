@@ -1,18 +1,20 @@
 # ============================================================================
-# mvr_1250.mk  Release 3.0: the 1.25 GHz grade from its RTL
+# mvr_1250.mk  Release 3.1: the 1.25 GHz grade from its RTL
 # ============================================================================
 
-# Included by the Makefile after flow/fast_lp.mk. Release 3.0 runs the
+# Included by the Makefile after flow/fast_lp.mk. Release 3.1 runs the
 # stages of the Makefile and flow/backend.mk in a make of its own, on the
 # sources of releases 1.3 and 2.1 (the 1.2 copy with the power patch of
-# lp/), at 800 ps, with its own constraints and settings on top of
+# lp/) with its own patches, at 800 ps, with its own constraints and settings on top of
 # flow/settings.tcl, flow/fast_settings.tcl and flow/fast_lp_settings.tcl.
 
-# A timing change of 3.0's own would be a patch in mvr_1250/, applied after
-# the power patch in name order. It needs none (specification, section 14.3).
+# Release 3.1 mends the APB reset at the clock crossing: the RTL patch and
+# the bench's tests of it apply after the power patch.
 G1250_BUILD     := build/mvr_1250
 G1250_SOURCE    := $(G1250_BUILD)/src
-G1250_PATCH     := $(sort $(wildcard mvr_1250/*.patch))
+G1250_MEND      := eco/apb_reset.patch
+G1250_TESTS     := eco/apb_reset_bench.patch
+G1250_PATCH     := $(G1250_MEND) $(wildcard $(G1250_TESTS))
 G1250_PERIOD_PS := 800
 G1250_SETTINGS  := flow/mvr_1250_settings.tcl
 G1250_SDC_FUNC  := constraints/mvr_1250/mvr_func.sdc
@@ -36,17 +38,16 @@ $(G1250_SOURCE)/design.json: $(G1250_BUILD)/source.stamp
 
 g1250-source: $(G1250_SOURCE)/design.json
 
-# With no patch of its own, every file of the copy equals the 1.3 copy's
-# byte for byte, and design.json differs only in the period, so that the
-# proofs of 1.3 against 1.2 hold for 3.0 too. A timing patch ends this, and
-# its own proof against the 1.3 copy takes the check's place.
+# Every file of the copy but those that its own patches change equals the
+# 1.3 copy's byte for byte, and design.json differs only in the period, so
+# that the proofs of 1.3 against 1.2 hold for the rest of 3.1.
 G1250_SAME_COPY ?= $(G1250_SOURCE)
 
 g1250-same-source: g1250-source lp-source
 	python3 checks/same_source.py --reference $(LP_SOURCE) --copy $(G1250_SAME_COPY) \
-	    --period-ps $(LP_PERIOD_PS) $(G1250_PERIOD_PS)
+	    --period-ps $(LP_PERIOD_PS) $(G1250_PERIOD_PS) --patches $(G1250_PATCH)
 
-# The check must fail on a copy with one bit changed: the 3.0 copy again,
+# The check must fail on a copy with one bit changed: the 3.1 copy again,
 # with tests/cases/lp_override_bit.patch on top, in a folder of its own.
 G1250_SAME_BAD := build/same_source_bad_1250
 
@@ -73,10 +74,39 @@ g1250-bench: g1250-source
 	    BENCH_BUILD=$(G1250_BUILD)/bench \
 	    BENCH_SOURCES="$(G1250_SOURCE)/tb/mvr_tb.sv $(sort $(wildcard $(G1250_SOURCE)/rtl/*.v)) $(sort $(wildcard rtl/model/*.v))"
 
-# With the copy equal to 1.3's, whose coverage and mutants CI runs, CI runs
-# the lock, the design and the bench at 800 ps here, and the byte check.
+# The bench's tests of the mend must fail on the copy without it: the 1.3
+# copy with the bench patch alone, in a folder of its own. The stale first
+# word, its old counts and the refused APPLY must each show in the failure
+# lines.
+G1250_UNMENDED        := build/mvr_1250_unmended
+G1250_UNMENDED_FAULTS := ': CORE_WEIGHTS 00814703 at edge' 'after the 1 us reset, below' \
+                         'APB read of 010: 00cb8d1c'
+
+$(G1250_UNMENDED)/source.stamp: FORCE
+	$(call source_stamp,$(G1250_UNMENDED),$(G1250_INPUTS))
+
+$(G1250_UNMENDED)/src/design.json: $(G1250_UNMENDED)/source.stamp
+	$(call patched_copy,$(G1250_UNMENDED),$(G1250_UNMENDED)/src,$(ECO_PATCH) $(METAL_PATCH) $(LP_PATCH) $(G1250_TESTS))
+
+.PHONY: g1250-bench-unmended
+g1250-bench-unmended: $(G1250_UNMENDED)/src/design.json
+	@if $(MAKE) --no-print-directory -f tb/bench.mk bench-apb_reset BENCH_PERIOD=0.$(G1250_PERIOD_PS) \
+	        BENCH_BUILD=$(G1250_UNMENDED)/bench \
+	        BENCH_SOURCES="$(G1250_UNMENDED)/src/tb/mvr_tb.sv $(sort $(wildcard $(G1250_UNMENDED)/src/rtl/*.v)) $(sort $(wildcard rtl/model/*.v))" \
+	        > $(G1250_UNMENDED)/bench.log 2>&1; then \
+	    echo "g1250-bench-unmended: FAIL (the tests of the mend passed without it)"; exit 1; \
+	fi
+	@for fault in $(G1250_UNMENDED_FAULTS); do \
+	    if ! grep -q "$$fault" $(G1250_UNMENDED)/bench/apb_reset.log; then \
+	        echo "g1250-bench-unmended: FAIL (no failure '$$fault' without the mend)"; exit 1; \
+	    fi; \
+	    grep -m 1 "$$fault" $(G1250_UNMENDED)/bench/apb_reset.log; \
+	done
+	@echo "g1250-bench-unmended: PASS (the tests of the mend failed without it)"
+
+# The RTL checks of the sign-off command on the copy at 800 ps
 ci-sim-1250: g1250-source
-	signoff run signoff/mvr_1250.toml -j $(THREADS) --out $(G1250_BUILD)/signoff-ci --only lock,design,bench
+	signoff run signoff/mvr_1250.toml -j $(THREADS) --out $(G1250_BUILD)/signoff-ci --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -86,7 +116,7 @@ ci-sim-1250: g1250-source
 # pinned thread count, so that a rebuild repeats the layout exactly.
 # Synthesis and the placed design's checks read the shared constraints at
 # 800 ps, as for 2.0 and 2.1, since synthesis reads no file that another
-# sources. The layout stages read 3.0's own files through the settings,
+# sources. The layout stages read 3.1's own files through the settings,
 # which list them as inputs.
 G1250_THREADS := 8
 
@@ -108,7 +138,7 @@ $(addprefix g1250-,$(G1250_STAGES)): g1250-%: g1250-source
 # Hand-off views and the picture of the final layout
 g1250-layout: g1250-handoff g1250-picture-final
 
-# Capacity margin of the global route on 3.0's clock-tree database, by the
+# Capacity margin of the global route on 3.1's clock-tree database, by the
 # method of releases 2.0 and 2.1 (specification, sections 11.4, 13.4, 14.4)
 .PHONY: g1250-route-headroom
 g1250-route-headroom: g1250-cts
@@ -137,7 +167,7 @@ ci-flow-1250: g1250-check-place g1250-check-floorplan
 
 G1250_SIGNOFF_BUILD := build/signoff/mvr-1250
 
-# The checks read 3.0's settings, period and constraint files: the clock
+# The checks read 3.1's settings, period and constraint files: the clock
 # check holds the mean arrival to release 1.2's and every pin of the core
 # clock's tree to the slew limit, in shift with scan_en free.
 G1250_CHECKS := CHECK_DESIGN_BUILD=$(G1250_BUILD) CHECK_BUILD=build/checks_1250 \
@@ -150,13 +180,15 @@ G1250_CHECKS := CHECK_DESIGN_BUILD=$(G1250_BUILD) CHECK_BUILD=build/checks_1250 
 .PHONY: checks-1250 report-paths-1250 g1250-handoff-commit check-x-netlist-1250 check-x-netlist-1250-mutant
 
 # The frozen check of the sign-off run reads the rebuilt 2.1 DEF. The copy
-# must equal 1.3's, whose proofs against 1.2 then hold for 3.0.
-signoff-run-3.0: g1250-layout fast-lp-layout
+# must equal 1.3's but for its own patches, and the bench's tests of the
+# mend must fail without it.
+signoff-run-3.1: g1250-layout fast-lp-layout
 	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(G1250_BUILD)/final/mvr.def
 	signoff run signoff/mvr_1250.toml -j $(SIGNOFF_THREADS)
 
-signoff-checks-3.0:
+signoff-checks-3.1:
 	$(MAKE) --no-print-directory g1250-same-source
+	$(MAKE) --no-print-directory g1250-bench-unmended
 	$(MAKE) --no-print-directory checks-1250
 	$(MAKE) --no-print-directory check-port-reference $(G1250_CHECKS)
 	$(MAKE) --no-print-directory report-paths-1250
@@ -169,7 +201,7 @@ checks-1250:
 	$(MAKE) --no-print-directory check-x-netlist-1250
 	$(MAKE) --no-print-directory check-x-netlist-1250-mutant
 
-# The four-state run of the control outputs on 3.0's final netlist, with
+# The four-state run of the control outputs on 3.1's final netlist, with
 # the cell models of flow/fast_lp.mk (the LVT and SLVT ones written from
 # the kit's RVT models).
 XNET_1250_BUILD := build/checks_1250/xcheck_netlist
@@ -197,7 +229,7 @@ check-x-netlist-1250-mutant: $(XNET_BUILD)/cells_L.v $(XNET_BUILD)/cells_SL.v
 report-paths-1250:
 	$(MAKE) --no-print-directory report-paths $(G1250_CHECKS)
 
-# The release's views stand in handoff/release_3.0/.
+# The release's views stand in handoff/release_3.1/.
 g1250-handoff-commit: g1250-handoff
-	mkdir -p handoff/release_3.0
-	cp $(addprefix $(G1250_BUILD)/handoff/,$(HANDOFF_COMMITTED)) handoff/release_3.0/
+	mkdir -p handoff/release_3.1
+	cp $(addprefix $(G1250_BUILD)/handoff/,$(HANDOFF_COMMITTED)) handoff/release_3.1/
