@@ -210,6 +210,44 @@ clock_tree_synthesis \
     -max_skew      $tree_max_skew \
     -max_sink_slew $tree_sink_slew
 
+# Where the builder put its root buffer alone behind the trunk, away from
+# the trunk's end towards the middle of its branches, the trunk's last
+# buffer drives nothing but the wire to it, two buffers in series. A
+# release that sets trunk_last_out takes that trunk buffer out, so that the
+# trunk's buffer before it drives the root buffer, and leaves the tree
+# below as built. The memories' taps come after (specification, section
+# 15.4). No other release sets it.
+set root_on_trunk 0
+if {[info exists trunk_last_out] && $trunk_last_out} {
+    set root_loads {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend root_loads $iterm
+        }
+    }
+    set lone [[lindex $root_loads 0] getInst]
+    if {[llength $root_loads] != 1 || ![string match BUF* [[$lone getMaster] getName]]} {
+        error "cts: no lone root buffer behind the trunk ([llength $root_loads] loads on [$root_net getName])"
+    }
+    set last      [lindex $trunk_cells end]
+    set last_name [$last getName]
+    set feed      [[$last findITerm A] getNet]
+    $feed setDoNotTouch 0
+    $last setDoNotTouch 0
+    [$lone findITerm A] disconnect
+    [$lone findITerm A] connect $feed
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $root_net
+
+    # The trunk net that fed it is now the root net, free as that net was.
+    # Its pins lie along the trunk, so a memory reaches it only by climbing.
+    # The root buffer takes the last buffer's place in the trunk's chain.
+    set trunk_cells [lreplace $trunk_cells end end $lone]
+    set root_on_trunk 1
+    set root_net $feed
+    puts "cts: trunk buffer $last_name taken out, [$lone getName] on [$feed getName]"
+}
+
 # A clock of a few registers may be left without a tree.
 set apb_net [[$block findBTerm apb_clk] getNet]
 set direct 0
@@ -305,6 +343,7 @@ foreach inst $memories {
     set nearest ""
     set nearest_distance Inf
     dict for {net_name parent} $tree_parent {
+        if {$parent eq "" && $root_on_trunk} continue
         set distance [lindex [nearest_pin [$block findNet $net_name] $pin_x $pin_y] 0]
         if {$distance < $nearest_distance} {
             set nearest $net_name

@@ -16,19 +16,19 @@ mvr,wire_length_um,502955
 mvr-1250,bench_overrides_lambda_0,0
 mvr-1250,bench_overrides_lambda_255,215
 mvr-1250,bench_tile_cycles,3328
-mvr-1250,cell_area_um2,8508.04
+mvr-1250,cell_area_um2,8434.54
 mvr-1250,core_area_um2,28796.2
 mvr-1250,die_area_um2,30311.4
-mvr-1250,excepted_endpoints,1248
+mvr-1250,excepted_endpoints,1294
 mvr-1250,exceptions,20
-mvr-1250,hold_slack_ns,0.009281
+mvr-1250,hold_slack_ns,0.007182
 mvr-1250,max_delays_ns,5.8
 mvr-1250,period_ns,0.8
-mvr-1250,power_mw,85.1842
-mvr-1250,setup_slack_ns,0.028359
-mvr-1250,synth_cells,46934
-mvr-1250,timed_endpoints,37988
-mvr-1250,wire_length_um,502010
+mvr-1250,power_mw,85.6768
+mvr-1250,setup_slack_ns,0.025621
+mvr-1250,synth_cells,46503
+mvr-1250,timed_endpoints,37992
+mvr-1250,wire_length_um,516962
 mvr-eco,bench_overrides_lambda_0,0
 mvr-eco,bench_overrides_lambda_255,215
 mvr-eco,bench_tile_cycles,3328

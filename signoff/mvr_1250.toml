@@ -1,5 +1,5 @@
 # ============================================================================
-# mvr_1250.toml  Sign-off configuration of release 3.0, the 1.25 GHz grade
+# mvr_1250.toml  Sign-off configuration of release 3.1, the 1.25 GHz grade
 # ============================================================================
 
 include = "signoff/mvr_1250.limits.toml"
@@ -15,7 +15,7 @@ gds   = "build/mvr_1250/final/mvr.gds"
 # Modes
 # ---------------------------------------------------------------------------
 
-# 3.0's own files: the shared ones at 800 ps with the clock-path slew limit
+# 3.1's own files: the shared ones at 800 ps with the clock-path slew limit
 # of 100 ps on clk (specification, section 14.1).
 [[mode]]
 name = "func"
@@ -99,37 +99,44 @@ to     = ["u_apb_reset_sync.release_first"]
 modes  = ["func"]
 reason = "APB reset pin, asserted and released through two flops of apb_clk"
 
+[[crossing]]
+scheme = "other"
+from   = ["apb_rst_n"]
+to     = ["u_apb.apply_reg", "u_apb.weights"]
+modes  = ["func"]
+reason = "the pin holds the APB write enables off from its fall, as it holds apb_pready (interface 5); the synchronized reset clears both registers two edges later, and a fall at an edge settles within the apb_clk cycle before either is read"
+
 # ---------------------------------------------------------------------------
 # Drop-in for release 2.1
 # ---------------------------------------------------------------------------
 
-# Release 3.0 is built again from its RTL, so only what the top sees of the
+# Release 3.1 is built again from its RTL, so only what the top sees of the
 # block is held to the rebuilt 2.1 layout.
 [frozen]
 start  = "build/mvr_fast_lp/final/mvr.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "release 3.0 is a drop-in for release 2.1, with its outline and pins (specification section 14)"
+reason = "release 3.1 is a drop-in for release 2.1, with its outline and pins (specification sections 14 and 15)"
 
 # ---------------------------------------------------------------------------
-# Committed hand-off views of release 3.0
+# Committed hand-off views of release 3.1
 # ---------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "handoff/release_3.0/mvr.lef"
+committed = "handoff/release_3.1/mvr.lef"
 built     = "build/mvr_1250/handoff/mvr.lef"
 
 [[rebuilt]]
-committed = "handoff/release_3.0/mvr.sdc"
+committed = "handoff/release_3.1/mvr.sdc"
 built     = "build/mvr_1250/handoff/mvr.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_3.0/mvr_pins.txt"
+committed = "handoff/release_3.1/mvr_pins.txt"
 built     = "build/mvr_1250/handoff/mvr_pins.txt"
 
 [[rebuilt]]
-committed = "handoff/release_3.0/mvr_ss.lib"
+committed = "handoff/release_3.1/mvr_ss.lib"
 built     = "build/mvr_1250/handoff/mvr_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/release_3.0/mvr_ff.lib"
+committed = "handoff/release_3.1/mvr_ff.lib"
 built     = "build/mvr_1250/handoff/mvr_ff.lib"
