@@ -191,6 +191,7 @@ report "pin sides" [expr {[llength $pin_faults] == 0}] \
 # also drives functional outputs, so only scan_out ports end a chain. Up to
 # 12 levels: in release 2.1 placement's repair put seven between a cost
 # unit flop, whose output fans out to the lanes, and the next flop's SI.
+# In release 3.1 it put a clock inverter cell (CKINVDC) on one.
 proc chain_next {net {depth 12}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -207,7 +208,7 @@ proc chain_next {net {depth 12}} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 set found [chain_next [$output getNet] [expr {$depth - 1}]]
