@@ -87,7 +87,8 @@ The loader frames tiles by ``s_axis_tuser[2]`` and by count.
   does not frame tiles.
 
 Each of the following counts one framing error: a beat discarded after a
-completed tile (once for each run of discarded beats), an abandoned partial
+completed tile (once for each run of discarded beats, which only a beat with
+``s_axis_tuser[2]`` at 1 or a core reset ends), an abandoned partial
 tile, a beat 1,023 without ``s_axis_tlast``, and a beat other than 1,023
 with ``s_axis_tlast``. ``s_axis_tlast`` is judged only on beats taken into
 a tile, and a tile with an error on its own beats, its completing beat
@@ -102,10 +103,16 @@ than 1,023 with ``s_axis_tlast``. STATUS gives the count (section 4.1).
 2.4 Flow control
 ----------------
 
-``s_axis_tready`` is 0 while the core is in reset, while the loader holds a
-word that the core's read of the same memory has delayed, and while both
-candidate memories hold tiles that the core has not finished. A beat that is
-being discarded is accepted.
+``s_axis_tready`` is 0 while the core is in reset and in the first cycle
+after the synchronized reset is released, while a word that the loader has
+completed is not yet written and a core read of the same memory is due in
+the next cycle (around the row-7 slots of a down pass in a tile that is not
+a strip's last, specification, section 5.2), while both candidate memories
+hold tiles that the core has not released (it releases a memory in slot
+247 of the tile's 256-slot decision pass), and from a tile's last beat
+until the loader has written that tile's last word, which takes at least
+one cycle. It is 1 otherwise. Outside these cases a beat that is being
+discarded is accepted.
 
 3. Output stream
 ================
@@ -122,7 +129,8 @@ Bits      Field
 19:12     chosen vector y (two's complement)
 31:20     decision sum T(k), 12 bits
 39:32     block index b
-47:40     tile number, modulo 256, counted from 0 after a core reset
+47:40     tile number: tiles started since the core reset, from 0, modulo
+          256 (an abandoned tile takes no number)
 57:48     chosen candidate's match error
 62:58     chosen candidate's ambiguity score
 63        1 if the tile ran as a strip's first tile
@@ -187,21 +195,38 @@ A write of 1 to APPLY copies WEIGHTS into a held transfer register and
 raises a request, which crosses to ``clk`` through a two-flop synchronizer.
 The core captures the held word and acknowledges, and the request and
 acknowledge then return to 0 (four-phase handshake). APPLY reads 1 from the
-write until the acknowledge has returned to 0 on the APB side. The new
-weights apply from the next tile start (specification, section 5.5).
+write until the acknowledge has returned to 0 on the APB side. A transfer
+ends within 10 ``apb_clk`` cycles of the APPLY write while both clocks run
+and the core is out of reset. The new weights apply from the next tile
+start (specification, section 5.5).
+
+At the ports, a tile starts after its own last input beat and after the
+first output beat of the tile before it has been accepted, and at the
+latest 4 ``clk`` cycles after its own last input beat or when the last
+output beat of the tile before has left, whichever is later. The core takes
+a transfer after the APPLY write completes and before APPLY reads 0.
 
 STATUS and CORE_WEIGHTS are sent from the core by the same handshake in the
 other direction, repeated continuously. Each field is taken from one held
-word, so a read returns the old word or the new one, never a mix.
+word, so a read returns the old word or the new one, never a mix. A read
+returns a word that the core loaded at most 12 ``apb_clk`` cycles before
+the read completes, while both clocks run and neither side is in reset,
+and from 5 ``apb_clk`` cycles after ``rst_n`` rises. Until then a read can
+return a word that the core loaded before its reset (section 5.1).
+The cycle counts of this section and of section 5.2 take each two-flop
+synchronizer at two edges of its clock, and one that resolves late adds an
+edge.
 
 From release 1.1 the held word also carries the override count in bits
 68:45, which widens it from 45 to 69 bits, and OVERRIDES is read from it in
 the same way. The core loads all fields of a held word in one cycle. The
 override count takes a beat as it enters the output buffer, and the tile
-count takes a tile only when its last beat has left the block. Once no tile
-is in flight and the handshake has run once after that, OVERRIDES and the
-STATUS tile count describe the same tiles. Before that, OVERRIDES can
-include decisions of tiles that the tile count does not yet include.
+count takes a tile only when its last beat has left the block. The output
+buffer holds up to 10 beats, the one offered at the port included, so
+OVERRIDES can count up to 10 beats that have not yet been accepted. Once
+no tile is in flight and the handshake has run once after that, OVERRIDES
+and the STATUS tile count describe the same tiles. Before that, OVERRIDES
+can include decisions of tiles that the tile count does not yet include.
 
 4.4 Requests that meet
 ----------------------
@@ -228,48 +253,79 @@ STATUS and OVERRIDES read one after the other       may come from two words whil
 5. Resets
 =========
 
+Each reset pin reaches the registers of its domain through a two-flop
+synchronizer, so the registers enter and leave reset two edges of their own
+clock after the pin falls or rises. The port handshakes follow the pin at
+once: ``s_axis_tready`` and ``m_axis_tvalid`` fall with ``rst_n``, and
+``apb_pready`` with ``apb_rst_n``. From release 3.1 the APB write enables
+follow ``apb_rst_n`` at once too, so no transfer is taken or acted on after
+a pin falls.
+
 5.1 Core reset alone
 --------------------
 
 ``rst_n`` low returns every control register of the ``clk`` domain to its
 reset value. In flight tiles and output beats are lost. ``s_axis_tready``
-and ``m_axis_tvalid`` are 0 from the assertion until the synchronized reset
-has been released, because both follow the asynchronously asserted reset.
-Afterwards the loader discards input until a beat with ``s_axis_tuser[2]``
-at 1, the first tile runs as a strip's first tile, the edge-memory slot base
-is 0, the tile number and the status counts restart from 0 (from release 1.1
-the override count too), and the core uses the reset weights until the next
-transfer. The APB registers keep their values. A weight transfer in flight
-completes, and the core may or may not have taken its word. A transfer still
-pending when the core reset ends, an APPLY written during the reset
-included, is taken once the reset ends.
+and ``m_axis_tvalid`` are 0 from the fall of ``rst_n`` until the
+synchronized reset has been released, and ``s_axis_tready`` for one cycle
+more (section 2.4). Afterwards the loader discards input
+until a beat with ``s_axis_tuser[2]`` at 1, the first tile runs as a strip's
+first tile, the edge-memory slot base is 0, the tile number and the status
+counts restart from 0 (from release 1.1 the override count too), and the
+core uses the reset weights until the next transfer. The APB registers keep
+their values. A weight transfer in flight completes, and the core may or
+may not have taken its word. A transfer still pending when the core reset
+ends, an APPLY written during the reset included, is taken once the reset
+ends.
 
 5.2 APB reset alone
 -------------------
 
 ``apb_rst_n`` low returns the APB registers to their reset values and drops
-a pending request. ``apb_pready`` is 0 until the synchronized reset has
-been released. The core keeps its weights and goes on working. A transfer
-in flight either completes before the reset or is dropped, so the core ends
-with either its old weights or the new ones. STATUS and CORE_WEIGHTS read
-their reset values (0 and the reset weights) until the first status word
-after the reset arrives, 3 ``apb_clk`` cycles after ``apb_pready`` rises.
-CORE_WEIGHTS then tells which weights the core holds. From release 1.1
-OVERRIDES also reads 0 until that word arrives. The APB reset does not
+a pending request. ``apb_pready`` is 0 from the fall of ``apb_rst_n`` until
+the synchronized reset has been released. The core keeps its weights and
+goes on working. A transfer in flight either completes before the reset or
+is dropped, so the core ends with either its old weights or the new ones.
+An access whose access phase meets the fall of ``apb_rst_n`` does not
+complete and, from release 3.1, has no effect. The APB master must be in
+reset at the same time, as it is when both share ``apb_rst_n``. A fall
+within the setup and hold window of an ``apb_clk`` edge can leave the master
+and the block judging the access at that edge differently.
+
+STATUS and CORE_WEIGHTS read their reset values (0 and the reset weights)
+until the first status word after the reset arrives. In release 3.1 the
+core loads that word after the release, and a read that completes 10 or
+more ``apb_clk`` edges after the first edge at which ``apb_pready`` is 1
+returns it or a later word. Where ``rst_n`` rises after ``apb_rst_n``, the
+word that the APB side sets aside can be the core's first after its own
+reset, and the read must then also complete at least 11 ``apb_clk``
+cycles after ``rst_n`` rises. CORE_WEIGHTS then tells which weights the core holds. From release
+1.1 OVERRIDES also reads 0 until that word arrives. The APB reset does not
 clear the count in the core, and that word brings it back.
 
-``apb_pready`` falls as soon as ``apb_rst_n`` falls, because the reset
-synchronizer clears asynchronously. The APB master must be in reset at the
-same time, as it is when both share ``apb_rst_n``.
+Releases 1.0 to 3.0 differ in two ways. Their first word after an APB reset
+was loaded before the release and can be as old as the reset, and a read
+that completes 4 or more edges after the first edge with ``apb_pready`` at
+1 returns it. Only the word after it, which a read that completes 10 or
+more edges after that edge returns, tells which weights the core holds. Their APB write enables follow the synchronized reset, so a
+write of APPLY whose access phase meets the fall of ``apb_rst_n`` can still
+start a transfer that the core takes.
 
 5.3 Minimum length
 ------------------
 
 Both clocks must run while a reset is asserted. Each reset must stay low for
-at least 40 ns (8 ``apb_clk`` cycles and 45 ``clk`` cycles). That covers the
-two synchronizer stages and one register of each handshake in the other
-domain, so that the other side has seen a request or acknowledge return to 0
-before the reset ends. A shorter reset can leave a handshake waiting.
+at least 40 ns (8 ``apb_clk`` cycles, and 45, 49 or 50 ``clk`` cycles at
+889, 833 or 800 ps). That covers the two synchronizer stages and one
+register of each handshake in the other domain, so that the other side has
+seen a request or acknowledge return to 0 before the reset ends. A shorter
+reset can leave a handshake waiting, and in release 3.1 a low pulse on
+``apb_rst_n`` that no synchronizer flop sees, a glitch included, can drop a
+write that completed at the port, so ``apb_rst_n`` must be free of such
+pulses.
+
+Either clock may stop outside a reset. A transfer between the clocks then
+waits and completes once both run.
 
 An access may start in the first cycle after a reset ends. It waits (APB)
 or is not accepted (streams) until the synchronized reset has been released.

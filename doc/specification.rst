@@ -378,8 +378,9 @@ set of weights in all of its passes. A transfer that completes after a
 tile's first source read applies from the following tile.
 
 Weights applied after a tile's last output beat has left the block take
-effect from the second tile after it, because the next tile has already
-started by then.
+effect from the second tile after it when the next tile started before the
+core captured them, as it has whenever the next tile's last input beat
+arrived before that output beat left, and from the next tile otherwise.
 
 6. Micro-architecture
 =====================
@@ -507,9 +508,13 @@ Clock          func         shift        Domain
 ``apb_clk``    5.0 ns       5.0 ns       APB registers, asynchronous to clk
 =============  ===========  ===========  =====================================
 
-The resets ``rst_n`` (core) and ``apb_rst_n`` (APB) are active low, asserted
-asynchronously and released through a reset synchronizer in their own
-domain. Flops behind the synchronizers use synchronous reset, because ASAP7
+The resets ``rst_n`` (core) and ``apb_rst_n`` (APB) are active low. Each
+pin passes a two-flop reset synchronizer in its own domain, so the registers
+enter and leave reset two edges of their own clock after the pin. The port
+handshakes follow the pin at once (``s_axis_tready`` and ``m_axis_tvalid``
+from ``rst_n``, ``apb_pready`` from ``apb_rst_n``, and from release 3.1 the
+APB write enables too), so no transfer is taken or acted on after the pin
+falls. Flops behind the synchronizers use synchronous reset, because ASAP7
 has no scan flop with an asynchronous reset. Only control state is reset. In
 ``test_mode`` the synchronizers are bypassed. What each reset does alone and
 each reset's minimum length are given in ``doc/interface.rst``, section 5.
@@ -1737,3 +1742,114 @@ its constraints are 2.1's at 800 ps, and its mean clock arrival is held to
 1.2's reference. Its ports behave as those of release 1.2 bit for bit with
 the same cycles a tile. Its timing views, power, leakage and SLVT share are
 its own (``doc/integration.rst``, section 14).
+
+15. Release 3.1, the 1.25 GHz grade with the APB reset mended
+==============================================================
+
+Release 3.1 replaces release 3.0 as the 1.25 GHz grade. Its RTL is that of
+3.0 with ``eco/apb_reset.patch``, which mends two faults of every earlier
+release where an APB reset meets the transfers between the clocks. It is
+built again from RTL with 3.0's flow, settings and constraints at 800 ps
+(``flow/mvr_1250.mk``), and it is a drop-in for releases 3.0 and 2.1.
+
+15.1 Faults and mend
+--------------------
+
+The following table gives the two faults, their cause and the mend.
+
+=================================  ====================================  ====================================
+Fault                              Cause                                 Mend
+=================================  ====================================  ====================================
+The first status word after an     The core half of the handshake keeps  The APB side acknowledges the first
+APB reset describes the core       its request and held word through     word after its own reset without
+before the reset, as old as the    the APB reset, and the APB side       copying it, and copies the next one,
+reset is long                      copied that word first                which the core loads after the
+                                                                         release (``mvr_cdc.v``)
+An APPLY whose access phase meets  The write enables used the            The write enables are held off from
+the fall of ``apb_rst_n`` is       synchronized reset, which asserts     the pin, as ``apb_pready`` is
+refused at the port but reaches    two ``apb_clk`` edges after the pin   (``mvr_apb.v``, ``mvr.v``)
+the core
+=================================  ====================================  ====================================
+
+The first status word after an APB reset now arrives one handshake round
+later. A read that completes 10 or more ``apb_clk`` edges after the first
+edge at which ``apb_pready`` is 1 returns it, against 4 before the mend
+(``doc/interface.rst``, section 5.2).
+
+The core side has the same window of two ``clk`` edges between the fall of
+``rst_n`` and the core's reset, in which the loader can take a beat and the
+output buffer can let a beat go that the ports did not transfer. The core
+reset clears every register that either changes, and a tile's candidate
+words are written again before the tile runs, so nothing taken in that
+window outlasts the reset. The bench's ``apb_reset`` run checks this at two
+phases of the fall.
+
+15.2 Cost
+---------
+
+The mend adds one flop to the APB domain (chain 15 holds 156 flops) and a
+few gates. The new paths from ``apb_rst_n`` to ``u_apb.apply_reg`` and
+``u_apb.weights`` fall under the APB reset's bound of one ``apb_clk``
+period. The sign-off configuration lists them as a crossing of scheme
+``other`` with its reason, which the crossings check takes without a
+structural test. That bound counts without the capture clock's latency,
+which the hand-off Liberty models cannot carry, so they give the setup
+from ``apb_rst_n`` up to 37.3 ps more slack than the block, on some 4.55 ns
+(``signoff/pending``). A fall of ``apb_rst_n`` within the setup and hold window
+of an ``apb_clk`` edge can leave the block and the APB master judging the
+access at that edge differently, as for ``apb_pready`` in every release.
+
+15.3 Sources and tests
+----------------------
+
+The copy in ``build/mvr_1250/src`` is release 3.0's (section 14.3) with
+``eco/apb_reset.patch`` and ``eco/apb_reset_bench.patch`` on top. ``make
+g1250-same-source`` holds every other file equal to the 1.3 copy's byte for
+byte, so the proofs of release 1.3 against release 1.2 hold for the rest of
+3.1's RTL. The four files that the mend changes (``mvr.v``, ``mvr_apb.v``,
+``mvr_cdc.v`` and a comment in ``mvr_stream_in.v``) are covered by the
+bench, coverage and mutants on the copy and by the netlist's equivalence to
+the RTL. The bench patch adds the tests of both faults and of the core
+side's window to the ``apb_reset`` run (``tb/README.rst`` of the copy), and
+``make g1250-bench-unmended`` shows them failing on the copy without the
+mend, with the stale first word, its old counts and the refused APPLY each
+in the failure lines.
+
+15.4 Clock tree and repair
+--------------------------
+
+3.1 keeps 3.0's floorplan, channel blockages, LVT clock gates and trunk
+(section 14.5). On 3.1's netlist the tree builder put its root buffer alone
+behind the trunk's last buffer again, 52 um west of the trunk's end towards
+two of its three branches, one stage more than 3.0's tree: the mean at the
+registers came 19.8 ps (SS) and 11.0 ps (FF) after the reference (runs 69
+to 74). Two changes bring it back:
+
+- The trunk's last buffer out (``trunk_last_out``). It drove nothing but
+  the wire to the root buffer, so the flow takes it out after the tree and
+  the trunk's second buffer drives the root buffer. The tree below stays
+  as built and balanced. The trunk net is then the root net, and a
+  memory's tap reaches it only by climbing, since its pins lie along the
+  trunk. Taking the root buffer out instead put its three branches on the
+  trunk's end up to 16 ps apart and left the north and west message
+  memories' clocks after their feeders'.
+- The root buffer, now in the last buffer's place, as the RVT cell
+  ``BUFx16f_ASAP7_75t_R`` (``trunk_cell_swaps``). Without a swap the mean
+  came 11.1 ps (SS) and 7.1 ps (FF) before the reference. Swaps timed on
+  that routed layout's sign-off parasitics chose the cell, and the layout
+  so built reads +3.4 and -2.1 ps from the reference.
+
+Sign-off then read hold at FF at -1.3 ps from ``s_axis_tdata[0]`` into the
+loader's first slice, which the flow's extraction had left at +5.5 ps, since
+sign-off's capture clock came 4.4 ps later. The repair on the routed design
+aims at 10 ps of hold slack for 3.1 (``eco_hold_margin``), against 5 ps in
+the other releases, and sign-off reads +7.2 ps.
+
+15.5 What the integrator sees
+-----------------------------
+
+Release 3.1 is a drop-in for releases 3.0 and 2.1, with the same outline,
+abstract, pin order and constraints at 800 ps and its mean clock arrival
+held to 1.2's reference. Its ports behave as those of release 3.0 but at an
+APB reset (section 15.1). Its timing views, power and SLVT share are its
+own (``doc/integration.rst``, section 15).
