@@ -874,3 +874,69 @@ signoff`` from a fresh clone (run 68, ``runs/016_release_3.0.rst``).
   after each placement and tree lever, and the tree stage's estimate of it
   proved 8.9 ps off sign-off's at run 63, so the trunk cells were chosen on
   the routed layout's sign-off parasitics.
+
+10. Release 3.1 review
+======================
+
+The mend of release 3.1 (specification, section 15) was reviewed after its
+RTL, bench and layout had been made, by a reviewer who had no part in them
+and was given the requirements, the patch, the specification, the
+interface and the constraints. The reviewer worked seven cases, each
+reset alone and both together in both orders, resets below the minimum
+length, a stopped clock, APPLY and WEIGHTS writes against the pin's fall,
+scan and the constraints, in simulation of the APB side and the crossing
+and with timing of the 3.1 layout, and found no wrong data or lost
+transfer within the stated rules. The following table lists the findings
+in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Both resets fall together, ``apb_rst_n`` rises 60 ns before
+       ``rst_n``, and an APPLY completes before the core leaves reset.
+       The APB side sets aside the core's first word after its own reset,
+       which is fresh, and CORE_WEIGHTS reads the reset set up to edge 20
+       after the first edge with ``apb_pready`` at 1, against the
+       interface's bound of 10.
+     - medium
+     - Interface 5.2 states the bound also from the rise of ``rst_n``
+       (11 ``apb_clk`` cycles after it). The design is not changed.
+     - the reviewer's simulation of 400 resets, core released 0 to 100
+       ns after the APB side; not in the project's bench
+   * - R2
+     - A core reset alone during the status handshake: reads up to 22 ns
+       after ``rst_n`` rises return a word loaded before the core reset,
+       30 cycles old, against interface 4.3's 12 cycles. The same in
+       every release, mended or not.
+     - medium
+     - Interface 4.3 counts its bound from 5 ``apb_clk`` cycles after
+       ``rst_n`` rises. The design is not changed (``doc/open_items.rst``).
+     - the reviewer's simulation of 400 core resets; not in the
+       project's bench
+   * - R3
+     - Only the bound of one ``apb_clk`` period constrains the pin's new
+       paths to ``u_apb.apply_reg`` and ``u_apb.weights``. On the 3.1
+       layout the pin reaches ``apb_pready`` in 118 to 124 ps and
+       ``apply_reg`` in 141 to 173 ps at SS, so a fall 124 to 156 ps
+       before an edge refuses the APPLY at the port and still sets
+       ``apply_reg``. A later layout could widen that window.
+     - low
+     - None in 3.1: the window is about a flop's setup and hold window,
+       which interface 5.2 names. A bound from the pin to those D pins
+       tied to the ``apb_pready`` path is listed as open.
+     - the reviewer's timing of the hand-off netlist and parasitics
+   * - R4
+     - A low pulse on ``apb_rst_n`` shorter than a synchronizer flop can
+       see, arriving just before an edge at which the master sees
+       ``apb_pready`` at 1, drops that edge's completed write; before the
+       mend the write enables followed the synchronized reset only.
+     - low
+     - Interface 5.3 requires ``apb_rst_n`` free of such pulses.
+     - reasoned from the layout's timing, not simulated

@@ -275,11 +275,14 @@ its insertion delay needs no balancing.
 ----------
 
 ``rst_n`` (core) and ``apb_rst_n`` (APB) are active low and asynchronous.
-Each asserts at once and is released through a two-flop synchronizer in its
-own domain, and its port path is bounded to one period of that domain's
-clock with no hold relation. Each reset must stay low for at least 40 ns
-(45 ``clk`` cycles and 8 ``apb_clk`` cycles) with both clocks running
-(``doc/interface.rst``, section 5.3). A shorter reset can leave a transfer
+Each passes a two-flop synchronizer in its own domain, so the registers
+enter and leave reset two edges of their own clock after the pin. The port
+handshakes (and from release 3.1 the APB write enables) follow the pin at
+once, so no transfer is taken or acted on after the pin falls. Each pin's
+paths are bounded to one period of that domain's clock with no hold
+relation. Each reset must stay low for at least 40 ns (8 ``apb_clk``
+cycles, and 45, 49 or 50 ``clk`` cycles at 889, 833 or 800 ps) with both
+clocks running (``doc/interface.rst``, section 5.3). A shorter reset can leave a transfer
 between the clocks waiting. From release 1.1 a core reset also clears the
 override count, and from release 1.2 it also clears a framing-error count
 that has saturated. An APB reset clears neither (section 8).
@@ -467,8 +470,12 @@ Firmware that reads OVERRIDES must allow for the following
   reads at most 32 fields apart.
 - A core reset clears the count, together with the STATUS counts. An APB
   reset does not clear it. After an APB reset OVERRIDES reads 0 until the
-  first status word arrives, 3 ``apb_clk`` cycles after ``apb_pready``
-  rises, and then reads the core's count again.
+  first status word arrives, and then reads the core's count again. A read
+  that completes 10 or more ``apb_clk`` edges after the first edge at
+  which ``apb_pready`` is 1 returns that word in release 3.1. In releases
+  1.0 to 3.0 a read that completes 4 or more edges after returns it, but
+  that word was loaded before the release and can be as old as the reset
+  (``doc/interface.rst``, section 5.2).
 - OVERRIDES, STATUS and CORE_WEIGHTS are read from one held word, which the
   core loads in one cycle and sends to the APB side by the four-phase
   handshake of section 4.3 of the interface document. One read of OVERRIDES
@@ -834,8 +841,8 @@ gate their own clock the top should budget nearer release 2.0's figure.
 ====================================
 
 Release 3.0 is the 1.25 GHz grade: the RTL of releases 1.3 and 2.1 built
-again at 800 ps on the 2.1 floorplan. It is a drop-in for release 2.1, and
-so for 2.0, 1.3 and 1.2: the top changes nothing but the views it reads,
+again at 800 ps on the 2.1 floorplan. Release 3.1 replaces it (section
+15). It is a drop-in for release 2.1, and so for 2.0, 1.3 and 1.2: the top changes nothing but the views it reads,
 which stand in ``handoff/release_3.0/``, and its power budget. A top at
 1.2 or 1.125 GHz may take it as well. The release note is
 ``doc/release_3.0.rst``.
@@ -940,6 +947,7 @@ Release    Mean at SS, FF  Worst setup at SS                  Worst hold at FF  
 2.0        269.3, 181.8    +40.89 ps, ``s_axis_tuser[2]``     +9.42 ps, ``apb_pwrite``        pass
 2.1        271.7, 180.9    +43.67 ps, ``m_axis_tdata[6]``     -1.03 ps, ``scan_in[13]``       fail
 3.0        268.0, 176.7    +44.38 ps, ``m_axis_tdata[18]``    +10.37 ps, ``apb_pwdata[1]``    pass
+3.1        270.2, 176.9    +30.59 ps, ``m_axis_tdata[16]``    +9.26 ps, ``s_axis_tdata[4]``   pass
 =========  ==============  =================================  ==============================  ========
 
 Release 2.1's miss is the hold from ``scan_in[13]`` to the scan input of
@@ -951,3 +959,69 @@ clock at FF; the miss stands in ``signoff/pending``, and ``make
 port-reference-2.1`` fails ``make signoff`` if 2.1's figures change in any
 other way. Section 13.2 is corrected accordingly. Releases 1.0 to 1.2 were
 not run through this check (1.2's mean is the reference itself).
+
+15. The 1.25 GHz grade mended (release 3.1)
+===========================================
+
+Release 3.1 replaces release 3.0 as the 1.25 GHz grade. Its RTL is 3.0's
+with the APB reset mended at the clock crossing (``doc/specification.rst``,
+section 15), built again at 800 ps. It is a drop-in for releases 3.0 and
+2.1: the top changes nothing but the views it reads, which stand in
+``handoff/release_3.1/``. The release note is ``doc/release_3.1.rst``.
+
+15.1 What differs from release 3.0
+----------------------------------
+
+The following table gives what a top sees differ from release 3.0.
+
+==============================  ===============================================================
+Item                            Release 3.1 against release 3.0
+==============================  ===============================================================
+Outline, pins, pin order        equal (sign-off ``frozen`` against the rebuilt 2.1 DEF), and
+                                ``mvr_pins.txt`` equal byte for byte
+Abstract                        ``mvr.lef`` equal byte for byte
+Constraints                     equal, at 800 ps
+Hand-off constraints            equal but the registers named by ``-reference_pin``
+Ports at an APB reset           the first status word describes the core after the reset,
+                                read from 10 ``apb_clk`` edges after the first edge with
+                                ``apb_pready`` at 1 (3.0: 4, and stale); an APPLY whose access
+                                phase meets the fall of ``apb_rst_n`` has no effect
+Ports otherwise                 equal, bit for bit, with the same cycles a tile
+Timing models                   new (``make report-liberty-arcs`` against 2.1's)
+==============================  ===============================================================
+
+15.2 Release 3.1's own figures
+------------------------------
+
+The following table gives release 3.1's figures from sign-off run 74 and
+the project's checks on its parasitics.
+
+==========================================  ==============================
+Figure                                      Release 3.1
+==========================================  ==============================
+Power on the workload at TT                 85.68 mW (3.0: 85.18 mW), of it
+                                            47.66 mW in the memories
+Leakage at TT                               1.05 mW
+Mean ``clk`` arrival at the registers, SS   270.2 ps (release 1.2: 266.8)
+Mean ``clk`` arrival at the registers, FF   176.9 ps (release 1.2: 179.0)
+``clk`` arrival at the registers, SS        260.1 to 285.1 ps
+``clk`` arrival at the memories, SS         246.0 to 258.1 ps
+``apb_clk`` arrival at the registers, SS    51.9 to 53.6 ps
+Worst slew on the ``clk`` tree              66.0 ps at SS, 59.2 ps at FF (limit 100 ps)
+Static IR drop inside the block             1.21% on VDD, 1.53% on VSS
+SLVT share of cells                         21.38% (limit 35%; release 3.0: 20.85%)
+Setup at SS, worst                          +25.6 ps, the cost unit into the lanes
+Hold at FF, worst                           +7.2 ps, ``s_axis_tdata[4]`` into the loader
+Port slack against the reference            +30.59 ps setup at SS (``m_axis_tdata[16]``),
+                                            +9.26 ps hold at FF (``s_axis_tdata[4]``)
+==========================================  ==============================
+
+The neighbours' clock stays at 266.8 ps (SS) and 179.0 ps (FF) after the
+``clk`` pin, and release 3.1's registers are clocked +3.4 and -2.1 ps from
+it. Every port of 3.1 meets its budget with the neighbours at the
+reference, in both modes at SS and FF (``make check-port-reference``). Its
+Liberty models are new, so the top is timed again with them, and they give
+``apb_rst_n``'s setup up to 37.3 ps more slack than the block, on 4.55 ns
+(``signoff/pending``). Software that resets the APB side alone takes CORE_WEIGHTS,
+STATUS and OVERRIDES from a read that completes 10 or more ``apb_clk``
+edges after the first edge at which ``apb_pready`` is 1 (section 8).

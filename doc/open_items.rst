@@ -9,7 +9,63 @@ Junebug-MVR closed and open items
 The README keeps a few lines on each; this file keeps the whole list.
 Each item names the run or the release note that gives its figure.
 
-1. Release 3.0
+1. Release 3.1
+==============
+
+Release 3.1 mends two faults of releases 1.0 to 3.0 where an APB reset
+meets the transfers between the clocks (``doc/release_3.1.rst``). The
+other products are not built again and keep both, as the following table
+gives.
+
+======================================  =================  ==================================
+Fault                                   Releases           Effect
+======================================  =================  ==================================
+First status word after an APB reset    1.0 to 3.0         CORE_WEIGHTS, STATUS and
+loaded before the release                                  OVERRIDES of that word can be as
+                                                           old as the reset, and the word
+                                                           after it is current
+APPLY whose access phase meets the      1.0 to 3.0         the transfer can still reach the
+fall of ``apb_rst_n`` takes effect                         core, though the access never
+                                                           completed
+======================================  =================  ==================================
+
+On those products, software that needs to know which weights the core
+holds after an APB reset takes CORE_WEIGHTS from the second status word, in
+a read that completes 10 or more ``apb_clk`` edges after the first edge at
+which ``apb_pready`` is 1.
+
+Open, from release 3.1 on:
+
+- Release 3.1's hand-off Liberty models give ``apb_rst_n``'s setup 37.26
+  ps (SS) and 24.62 ps (FF) more slack than the block, on some 4.55 ns of
+  slack, against the hand-off check's 5 ps. The pin now reaches the APB
+  write enables, whose bound counts without the capture clock's latency,
+  which a setup arc of the model cannot carry (by reasoning). It stands in
+  ``signoff/pending``, and ``make signoff-checks-3.1`` stops there, so
+  ``make signoff`` does not pass at release 3.1.
+- Release 3.1's mean clock arrival rests on a tree edited after the
+  builder (the trunk's last buffer taken out behind the builder's lone root
+  buffer) and on the root buffer's RVT cell, chosen on the routed layout.
+- Release 3.1's first status word after an APB reset comes from edge 10,
+  a bound from simulation with every synchronizer at its two edges.
+- The mend's paths from ``apb_rst_n`` to the APB write enables are a
+  crossing that sign-off takes on its reason, and only the bound of one
+  ``apb_clk`` period constrains them. On 3.1's layout a fall 124 to 156 ps
+  before an edge refuses an APPLY at the port and still takes it (design
+  review, R3); no bound ties them to the ``apb_pready`` path.
+- In every release, reads up to 22 ns after ``rst_n`` rises can return a
+  status word loaded before the core reset (design review, R2), the core
+  side's twin of the mended fault; interface 4.3 counts its bound from 5
+  ``apb_clk`` cycles after the rise. The project's bench does not test it.
+- The mend sets aside the first status word after every APB reset, also
+  the core's first after its own reset where ``rst_n`` rises later
+  (design review, R1); interface 5.2 states the bound for that case.
+- ``make signoff`` for all seven releases did not run at release 3.1; the
+  other six layouts were rebuilt and equal their released SHA-256.
+- Every item of section 2 holds for 3.1 too, but those on 3.0's tree and
+  route margin, which 3.1 replaces with its own.
+
+2. Release 3.0
 ==============
 
 Closed: release 3.0, the 1.25 GHz grade, at 800 ps: sign-off runs 66
@@ -39,17 +95,17 @@ Open, from release 3.0 on:
 - Release 3.0's ``rtl`` check left 911 compare points to random runs.
 - The gap between the flow's and sign-off's hold slack on a port path is
   in ``doc/release_3.0.rst``, section 4, with its cause.
-- Every item of section 2 that names all releases (the surviving control
+- Every item of section 3 that names all releases (the surviving control
   mutant, the memories' views, the router's timer) holds for 3.0 too.
 
-2. Releases 1.0 to 2.1
+3. Releases 1.0 to 2.1
 ======================
 
 The following text is the status of the README at release 2.1 (commit
 ``d5722a5``), moved here when the README was shortened for release 3.0.
-Where release 3.0 corrected an item, section 1 says so.
+Where release 3.0 corrected an item, section 2 says so.
 
-2.1 Closed
+3.1 Closed
 ----------
 
 Closed: release 2.1, the low-power 1.2 GHz grade (runs 56 to 59),
@@ -74,7 +130,7 @@ releases 1.1, 1.2 and 1.3 are the patches ``eco/overrides.patch``,
 grades apply the same patches as 1.2 (2.0) and 1.3 (2.1) and need no RTL
 change of their own (specification, sections 11.2 and 13.3).
 
-2.2 Open
+3.2 Open
 --------
 
 None of them is a failing check.
@@ -139,7 +195,7 @@ None of them is a failing check.
   those inputs freed and OpenROAD's timer checks every slew and capacitance
   limit before the 1.0 layout is finished (``runs/008_flow_correlation.rst``).
 
-2.3 Where things are
+3.3 Where things are
 --------------------
 
 The run records are in ``runs/`` (``runs/runs.rst`` holds the table), the

@@ -9,7 +9,8 @@ Junebug-MVR release history
 The following sections are the README's account of releases 2.1, 1.3,
 2.0, 1.2, 1.1 and 1.0 at release 2.1 (commit ``d5722a5``), moved here when
 the README was shortened for release 3.0. Release 3.0 is in
-``doc/release_3.0.rst``; each release has its own note in ``doc/``.
+``doc/release_3.0.rst`` and release 3.1, which replaces it, in
+``doc/release_3.1.rst``; each release has its own note in ``doc/``.
 
 1. Release 2.1, the low-power 1.2 GHz grade
 ===========================================
