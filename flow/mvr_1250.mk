@@ -69,7 +69,7 @@ g1250-same-source-mutant: g1250-source lp-source
 # Bench
 # ----------------------------------------------------------------------------
 
-g1250-bench: g1250-source
+g1250-bench: g1250-source metal-source
 	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD=0.$(G1250_PERIOD_PS) \
 	    BENCH_BUILD=$(G1250_BUILD)/bench \
 	    BENCH_SOURCES="$(G1250_SOURCE)/tb/mvr_tb.sv $(sort $(wildcard $(G1250_SOURCE)/rtl/*.v)) $(sort $(wildcard rtl/model/*.v))"
@@ -181,8 +181,9 @@ G1250_CHECKS := CHECK_DESIGN_BUILD=$(G1250_BUILD) CHECK_BUILD=build/checks_1250 
 
 # The frozen check of the sign-off run reads the rebuilt 2.1 DEF. The copy
 # must equal 1.3's but for its own patches, and the bench's tests of the
-# mend must fail without it.
-signoff-run-3.1: g1250-layout fast-lp-layout
+# mend must fail without it. The copy's bench reads its cases from the 1.2
+# copy.
+signoff-run-3.1: g1250-layout fast-lp-layout metal-source
 	$(MAKE) --no-print-directory check-released RELEASED_DEFS=$(G1250_BUILD)/final/mvr.def
 	signoff run signoff/mvr_1250.toml -j $(SIGNOFF_THREADS)
 
