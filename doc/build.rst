@@ -6,7 +6,44 @@
 Junebug-MVR build guide
 ========================
 
-1. make signoff at release 3.0
+1. make signoff at release 3.1
+==============================
+
+``make signoff`` rebuilds every release from the committed files and signs
+each off. It builds the patched copies once and holds them as they are in
+every step (``make -o``), then the layouts in two lanes side by side, each
+flow at its released thread count, on which its DEF depends: release 1.0
+from the RTL to the hand-off views, the ECO of 1.1 (``flow/patch.mk``) and
+the metal-only ECO of 1.2 (``flow/metal.mk``) at 4 threads in one lane;
+2.0 (``flow/fast.mk``), 1.3 (``flow/lp.mk``), 2.1 (``flow/fast_lp.mk``) and
+3.1 (``flow/mvr_1250.mk``) at 8 threads in the other. The seven sign-off
+runs follow one at a time at 8 threads, each release's project checks at 4
+threads beside the next run, so at most 12 threads run on the 15 cores.
+Before each release is signed off, its rebuilt final DEF is compared with
+its SHA-256 in ``signoff/released.sha256`` (``make check-released``), and a
+difference or a missing DEF fails the run. Each step logs to
+``build/signoff_log/STEP.log`` and prints its time; the run ends with the
+count of steps passed and fails if any failed.
+
+Release 3.1 takes release 3.0's place in ``build/mvr_1250``, so the 3.0
+layout is rebuilt only from its own commit (``dcb10ae``). The checks of
+each release are those of its release (section 2), with for 3.1 the byte
+check of its copy against 1.3's but for the files of its own patches
+(``g1250-same-source``) and the bench's tests of the mend, which must fail
+on the copy without it (``g1250-bench-unmended``). ``make signoff-R`` signs
+off release R alone, and ``make signoff-run-R`` and ``make
+signoff-checks-R`` run its two halves (R is 1.0, 1.1, 1.2, 2.0, 1.3, 2.1
+or 3.1).
+
+At release 3.1 ``make signoff`` was not run whole. In the working
+checkout the six other layouts were rebuilt with the final scripts, and
+``make check-released`` found all seven final DEFs equal to their SHA-256.
+``make signoff-3.1`` from a fresh clone (run 76, ``runs/017_release_3.1.rst``)
+rebuilt 3.1's and 2.1's layouts with equal SHA-256, ended its sign-off run
+in SIGNOFF PASS mvr-1250: 31 passed; not applicable: antenna, levels, faults, and stopped in the project's checks at 3.1's listed hand-off miss
+(``signoff/pending``).
+
+2. make signoff at release 3.0
 ==============================
 
 ``make signoff`` rebuilds every release from the committed files and signs
@@ -79,7 +116,7 @@ checks-3.0       1,702     passed
 
 Every rebuilt final DEF equalled its committed SHA-256.
 
-2. make signoff at release 2.1
+3. make signoff at release 2.1
 ==============================
 
 The following text is the build section of the README at release 2.1

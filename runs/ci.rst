@@ -8,7 +8,153 @@ Junebug-MVR CI runs
 
 The test command, which CI runs (``.ci/run``), is ``make ci``.
 
-1. Release 3.0
+1. Release 3.1
+==============
+
+Release 3.1 has an RTL patch of its own, so its RTL checks with coverage
+and mutants run on its copy at 800 ps in a chain of their own
+(``ci-sim-1250``). Its other chain runs the check that its copy equals
+1.3's but for the files of its own patches and that check on a changed
+copy (``g1250-same-source``, ``g1250-same-source-mutant``), the bench's
+tests of the mend on the copy without it (``g1250-bench-unmended``), then
+its flow through placement with its checks, the equivalence check of the
+placed netlist and the early sign-off (``ci-flow-1250``, ``g1250-equiv``,
+``g1250-early``). The other chains are those of section 3.
+
+The following table gives the thread count and time of each step in a
+fresh clone of ``20ad527``, run as ``.ci/run`` in an empty environment with
+``build/`` a link to an empty folder, on a machine with no other job. All
+29 steps passed in 1,221 s (20 minutes 21 seconds), the proofs of release
+1.3 the longest chain (1,186 s). A first run on ``dd0136f`` failed
+``ci-flow-1250``: the floorplan and scan check ended chain 1 at a clock
+inverter cell that placement's repair had put on it, and ``20ad527`` lets
+the check follow that cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Step
+     - Threads
+     - Time (s)
+   * - 1.0
+     - ``ci-sim``
+     - 3
+     - 524
+   * - 1.0
+     - ``ci-flow``
+     - 3
+     - 95
+   * - 1.0
+     - ``equiv``
+     - 3
+     - 34
+   * - 1.0
+     - ``early``
+     - 3
+     - 383
+   * - 1.1
+     - ``ci-sim-eco``
+     - 2
+     - 755
+   * - 1.2
+     - ``ci-sim-metal``
+     - 2
+     - 712
+   * - 2.0
+     - ``ci-sim-fast``
+     - 2
+     - 91
+   * - 2.0
+     - ``ci-flow-fast``
+     - 2
+     - 100
+   * - 2.0
+     - ``fast-equiv``
+     - 2
+     - 48
+   * - 2.0
+     - ``fast-early``
+     - 2
+     - 535
+   * - 1.3
+     - ``ci-sim-lp``
+     - 2
+     - 749
+   * - 1.3
+     - ``ci-flow-lp``
+     - 2
+     - 112
+   * - 1.3
+     - ``lp-equiv``
+     - 2
+     - 41
+   * - 1.3
+     - ``lp-early``
+     - 2
+     - 593
+   * - 1.3
+     - ``lp-proofs``
+     - 4
+     - 1186
+   * - 2.1
+     - ``ci-sim-fast-lp``
+     - 2
+     - 70
+   * - 2.1
+     - ``fast-lp-same-source``
+     - 2
+     - 1
+   * - 2.1
+     - ``fast-lp-same-source-mutant``
+     - 2
+     - 2
+   * - 2.1
+     - ``ci-flow-fast-lp``
+     - 2
+     - 101
+   * - 2.1
+     - ``fast-lp-equiv``
+     - 2
+     - 43
+   * - 2.1
+     - ``fast-lp-early``
+     - 2
+     - 574
+   * - 3.1
+     - ``ci-sim-1250``
+     - 2
+     - 770
+   * - 3.1
+     - ``g1250-same-source``
+     - 2
+     - 1
+   * - 3.1
+     - ``g1250-same-source-mutant``
+     - 2
+     - 1
+   * - 3.1
+     - ``g1250-bench-unmended``
+     - 2
+     - 142
+   * - 3.1
+     - ``ci-flow-1250``
+     - 2
+     - 101
+   * - 3.1
+     - ``g1250-equiv``
+     - 2
+     - 49
+   * - 3.1
+     - ``g1250-early``
+     - 2
+     - 544
+   * - before the chains
+     - the 1.2, 1.3, 2.1 and 3.1 copies
+     - 4
+     - 35
+
+2. Release 3.0
 ==============
 
 The chain of release 3.0 runs the lock, design and bench checks on its copy
@@ -18,7 +164,7 @@ byte and that check on a changed copy (``g1250-same-source``,
 proofs while 3.0 has no RTL change of its own, then its flow through
 placement with its checks, the equivalence check of the placed netlist
 and the early sign-off (``ci-flow-1250``, ``g1250-equiv``,
-``g1250-early``). The other chains are those of section 2, and the 3.0 copy
+``g1250-early``). The other chains are those of section 3, and the 3.0 copy
 joins the copies made once before the chains.
 
 The following table gives the thread count and time of each step in a
@@ -151,7 +297,7 @@ all with 22 steps).
      - 4
      - 31
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
 The following text is the CI section of the README at release 2.1 (commit

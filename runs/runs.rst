@@ -88,6 +88,14 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 66     3.0 sign-off  46,934      +28.4     0          +9.3      0         0      8,508.0     ``016_release_3.0.rst``
 67     3.0 sign-off  46,934      +28.4     0          +9.3      0         0      8,508.0     ``016_release_3.0.rst``
 68     all levels    46,934      +28.4     0          +9.3      0         0      8,508.0     ``016_release_3.0.rst``
+69     3.1 sign-off  46,503      +28.1     0          +2.6      0         0      8,427.8     ``017_release_3.1.rst``
+70     3.1 tree      46,510      n/a       n/a        n/a       n/a       n/a    n/a         ``017_release_3.1.rst``
+71     3.1 tree      46,510      n/a       n/a        n/a       n/a       n/a    n/a         ``017_release_3.1.rst``
+72     3.1 ECO       46,510      +14.0     0          +5.9      0         0      n/a         ``017_release_3.1.rst``
+73     3.1 sign-off  46,503      +26.4     0          -1.3      0         0      8,423.9     ``017_release_3.1.rst``
+74     3.1 sign-off  46,503      +25.6     0          +7.2      0         0      8,434.5     ``017_release_3.1.rst``
+75     3.1 sign-off  46,503      +25.6     0          +7.2      0         0      8,434.5     ``017_release_3.1.rst``
+76     3.1 levels    46,503      +25.6     0          +7.2      0         0      8,434.5     ``017_release_3.1.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 
 Hold before the clock tree is shown for reference only, since the tree and
@@ -151,7 +159,17 @@ tree, the layout that was kept; 66 recorded the ``mvr-1250`` figures; 67
 was the release run; and 68 was ``make signoff`` from a fresh clone,
 which signs off all seven releases (its row gives the 3.0 figures). Their
 timing is at 800 ps; the tree rows give the tree stage's own slack, with
-propagated clocks.
+propagated clocks. Runs 69 to 76 are those of release 3.1, the 1.25 GHz
+grade with the APB reset mended (the same ``signoff/mvr_1250.toml``): 69
+is its first layout with 3.0's settings and a whole sign-off run of its
+own, which failed the project's clock-arrival check; 70 took the lone root
+buffer out and 71 the trunk's last buffer, both stopped at the tree stage;
+72 was routed with the trunk's last buffer out and no trunk swap, and
+timed on sign-off's extraction alone; 73 gave the second trunk buffer and
+the root buffer their LVT cell and was signed off with ``--record``
+(replaced), failing hold at FF; 74, with the RVT root buffer and a hold
+margin of 10 ps, recorded the figures; 75 was the release run; and 76 ran
+the release's sign-off from a fresh clone.
 
 2. Size
 =======
