@@ -254,9 +254,12 @@ the same clone on ``d17384c``, with the layouts as built, took about 1,700 s:
    build/mvr_1250/final/mvr.def: OK
    SIGNOFF PASS mvr-1250: 31 passed; not applicable: antenna, levels, faults
 
-The project's checks after it stopped, as listed, at the hand-off Liberty
-check (``signoff/pending``); the checks after that one ran in the working
-checkout (run 74).
+The project's checks after it (byte check, the tests of the mend without
+it, clock tree, SLVT, utilization, scan shift, four-state, the hand-off
+views) passed until the hand-off Liberty check, which failed with the
+listed misses (``signoff/pending``), so ``make signoff-3.1`` ended with exit
+2 after 2,194 s. The checks after that one ran in the working checkout
+(run 74).
 
 9. Not run
 ==========
