@@ -879,14 +879,13 @@ signoff`` from a fresh clone (run 68, ``runs/016_release_3.0.rst``).
 ======================
 
 The mend of release 3.1 (specification, section 15) was reviewed after its
-RTL, bench and layout had been made, by a reviewer who had no part in them
-and was given the requirements, the patch, the specification, the
-interface and the constraints. The reviewer worked seven cases, each
-reset alone and both together in both orders, resets below the minimum
-length, a stopped clock, APPLY and WEIGHTS writes against the pin's fall,
-scan and the constraints, in simulation of the APB side and the crossing
-and with timing of the 3.1 layout, and found no wrong data or lost
-transfer within the stated rules. The following table lists the findings
+RTL, bench and layout had been made, from the requirements, the patch, the
+specification, the interface and the constraints alone. The review worked
+seven cases (each reset alone and both together in both orders, resets
+below the minimum length, a stopped clock, APPLY and WEIGHTS writes against
+the pin's fall, scan and the constraints) in simulation of the APB side and
+the crossing and with timing of the 3.1 layout, and found no wrong data or
+lost transfer within the stated rules. The following table lists the findings
 in the same form.
 
 .. list-table::
@@ -908,7 +907,7 @@ in the same form.
      - medium
      - Interface 5.2 states the bound also from the rise of ``rst_n``
        (11 ``apb_clk`` cycles after it). The design is not changed.
-     - the reviewer's simulation of 400 resets, core released 0 to 100
+     - the review's simulation of 400 resets, core released 0 to 100
        ns after the APB side; not in the project's bench
    * - R2
      - A core reset alone during the status handshake: reads up to 22 ns
@@ -918,7 +917,7 @@ in the same form.
      - medium
      - Interface 4.3 counts its bound from 5 ``apb_clk`` cycles after
        ``rst_n`` rises. The design is not changed (``doc/open_items.rst``).
-     - the reviewer's simulation of 400 core resets; not in the
+     - the review's simulation of 400 core resets; not in the
        project's bench
    * - R3
      - Only the bound of one ``apb_clk`` period constrains the pin's new
@@ -931,7 +930,7 @@ in the same form.
      - None in 3.1: the window is about a flop's setup and hold window,
        which interface 5.2 names. A bound from the pin to those D pins
        tied to the ``apb_pready`` path is listed as open.
-     - the reviewer's timing of the hand-off netlist and parasitics
+     - the review's timing of the hand-off netlist and parasitics
    * - R4
      - A low pulse on ``apb_rst_n`` shorter than a synchronizer flop can
        see, arriving just before an edge at which the master sees
