@@ -66,6 +66,20 @@ diff -ruN a/rtl/mvr_cdc.v b/rtl/mvr_cdc.v
        status_copy <= status_held;
    end
  
+diff -ruN a/rtl/mvr_reset_sync.v b/rtl/mvr_reset_sync.v
+--- a/rtl/mvr_reset_sync.v
++++ b/rtl/mvr_reset_sync.v
+@@ -11,8 +11,8 @@
+ );
+ 
+   // Assertion and release both pass the two flops, so that the registers
+-  // behind them see a reset of their own clock. The ports are held off from
+-  // the pin's fall by port_reset, which reaches only port gating.
++  // behind them see a reset of their own clock. port_reset holds the ports
++  // off from the pin's fall, and in the APB domain also the write enables.
+   reg release_first;
+   reg release_second;
+ 
 diff -ruN a/rtl/mvr_stream_in.v b/rtl/mvr_stream_in.v
 --- a/rtl/mvr_stream_in.v
 +++ b/rtl/mvr_stream_in.v
