@@ -77,3 +77,15 @@ set trunk_cell_swaps {2 BUFx16f_ASAP7_75t_R}
 # later on sign-off's parasitics. The repair on the routed design aims at
 # 10 ps of hold slack.
 set eco_hold_margin 10
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# 3.1's APB reset pin reaches the APB write enables through logic, under the
+# bound of one apb_clk period without the capture clock's latency, and the
+# core reset pin reaches its synchronizer under the bound of one clk period.
+# The models' setup tables of both pins are computed from their bounds
+# (flow/handoff_views.tcl), so that a top with the same bounds reads the
+# block's slack.
+set model_latency_free_bounds 1
