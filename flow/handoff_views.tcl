@@ -27,11 +27,13 @@ read_db $build_dir/final/mvr.odb
 # Constraints for the model
 # ----------------------------------------------------------------------------
 
-# The model is written from the constraints without set_driving_cell. With
-# the drive in place, the clock port's driving cell is counted into every
-# arc, and the top reads hold from the block some 25 ps too well. A
-# release's own file sources the shared one, whose lines are taken in its
-# place, so that its drive goes too.
+# The model is written from the constraints without set_driving_cell: a
+# model writer may count the clock port's driving cell into every arc, and
+# a top would then read hold from the block some 25 ps too well (this
+# one's models of releases 1.0 and 3.1 came out the same with the drive,
+# run 77). The tables below set each pin's transition, which a drive would
+# override, so a release's own file that sources the shared one has the
+# shared file's lines taken in its place, and its drive goes too.
 proc sdc_lines {file} {
     set source [open $file]
     set lines {}
