@@ -35,13 +35,15 @@ off release R alone, and ``make signoff-run-R`` and ``make
 signoff-checks-R`` run its two halves (R is 1.0, 1.1, 1.2, 2.0, 1.3, 2.1
 or 3.1).
 
-At release 3.1 ``make signoff`` was not run whole. In the working
-checkout the six other layouts were rebuilt with the final scripts, and
-``make check-released`` found all seven final DEFs equal to their SHA-256.
-``make signoff-3.1`` from a fresh clone (run 76, ``runs/017_release_3.1.rst``)
-rebuilt 3.1's and 2.1's layouts with equal SHA-256, ended its sign-off run
-in SIGNOFF PASS mvr-1250: 31 passed; not applicable: antenna, levels, faults, and stopped in the project's checks at 3.1's listed hand-off miss
-(``signoff/pending``).
+From a fresh clone of the release commit ``8613d1c``, with an empty
+environment but for the kit and tool locations (``env -i PATH=... HOME=
+FLOW_HOME=... PDK_ROOT=... PYTHON_EXE=...``) and ``build/`` a link to an
+empty folder, ``make signoff`` ended with exit 0 in 17,290 s (4 hours 48 minutes)
+(run 78, ``runs/018_release_3.1_models.rst``). Every rebuilt final DEF
+equalled its SHA-256, every sign-off run ended in SIGNOFF PASS, and every
+release's checks passed, 3.1's hand-off Liberty check among them. Its
+sign-off runs took about 1,500 s each, against 1,065 to 1,205 s in run
+68 (section 2); the cause was not looked into.
 
 2. make signoff at release 3.0
 ==============================

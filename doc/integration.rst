@@ -987,7 +987,8 @@ Ports at an APB reset           the first status word describes the core after t
                                 ``apb_pready`` at 1 (3.0: 4, and stale); an APPLY whose access
                                 phase meets the fall of ``apb_rst_n`` has no effect
 Ports otherwise                 equal, bit for bit, with the same cycles a tile
-Timing models                   new (``make report-liberty-arcs`` against 2.1's)
+Timing models                   new (``make report-liberty-arcs`` against 2.1's); the setup
+                                tables of ``rst_n`` and ``apb_rst_n`` carry their bounds
 ==============================  ===============================================================
 
 15.2 Release 3.1's own figures
@@ -1020,8 +1021,12 @@ The neighbours' clock stays at 266.8 ps (SS) and 179.0 ps (FF) after the
 ``clk`` pin, and release 3.1's registers are clocked +3.4 and -2.1 ps from
 it. Every port of 3.1 meets its budget with the neighbours at the
 reference, in both modes at SS and FF (``make check-port-reference``). Its
-Liberty models are new, so the top is timed again with them, and they give
-``apb_rst_n``'s setup up to 37.3 ps more slack than the block, on 4.55 ns
-(``signoff/pending``). Software that resets the APB side alone takes CORE_WEIGHTS,
+Liberty models are new, so the top is timed again with them. Their setup
+tables of ``rst_n`` and ``apb_rst_n`` give the latest arrival plus setup
+from the pin to a register without the capture clock's latency
+(``doc/specification.rst``, section 15.5), so a top that bounds each reset
+from its source with ``set_max_delay -ignore_clock_latency`` and no hold
+relation, as the block does, reads the block's slack (within 0.4 ps in
+the hand-off check, run 77). Software that resets the APB side alone takes CORE_WEIGHTS,
 STATUS and OVERRIDES from a read that completes 10 or more ``apb_clk``
 edges after the first edge at which ``apb_pready`` is 1 (section 8).

@@ -36,13 +36,21 @@ which ``apb_pready`` is 1.
 
 Open, from release 3.1 on:
 
-- Release 3.1's hand-off Liberty models give ``apb_rst_n``'s setup 37.26
-  ps (SS) and 24.62 ps (FF) more slack than the block, on some 4.55 ns of
-  slack, against the hand-off check's 5 ps. The pin now reaches the APB
-  write enables, whose bound counts without the capture clock's latency,
-  which a setup arc of the model cannot carry (by reasoning). It stands in
-  ``signoff/pending``, and ``make signoff-checks-3.1`` stops there, so
-  ``make signoff`` does not pass at release 3.1.
+- Release 3.1's setup tables of ``rst_n`` and ``apb_rst_n`` are computed
+  by the flow from the timer's paths (specification, section 15.5). The
+  hand-off check compares each port's worst slack at the tables' first
+  point; ``rst_n``'s worst is its path to ``s_axis_tready``, so its
+  register table was compared with the block only by hand, at the first
+  point (run 77), and no check compares the other points.
+- In releases 1.0 to 2.1 the models' setup arcs of ``rst_n`` and
+  ``apb_rst_n`` to their synchronizers are the data delay and setup less
+  the capture clock's early arrival at the first flop, so a top with the
+  block's bounds reads that latency as slack (on 3.1's layout, before its
+  tables were computed: 238.2 ps at ``rst_n`` and 37.3 ps at
+  ``apb_rst_n``, SS; by reasoning for the other releases, whose views were
+  not written again). Each pin's port slack through the model stays right,
+  since its paths to the gated ports are the worst and the models' arcs
+  through the block give them, so their hand-off checks pass.
 - Release 3.1's mean clock arrival rests on a tree edited after the
   builder (the trunk's last buffer taken out behind the builder's lone root
   buffer) and on the root buffer's RVT cell, chosen on the routed layout.
@@ -60,8 +68,6 @@ Open, from release 3.1 on:
 - The mend sets aside the first status word after every APB reset, also
   the core's first after its own reset where ``rst_n`` rises later
   (design review, R1); interface 5.2 states the bound for that case.
-- ``make signoff`` for all seven releases did not run at release 3.1; the
-  other six layouts were rebuilt and equal their released SHA-256.
 - Every item of section 2 holds for 3.1 too, but those on 3.0's tree and
   route margin, which 3.1 replaces with its own.
 

@@ -18,8 +18,12 @@ and replaces release 3.0, which keeps both faults, as do releases 1.0 to
 abstract and pin order byte for byte, the same constraints, and a mean
 clock arrival at the registers within 5 ps of release 1.2's (+3.4 ps at
 SS, -2.1 ps at FF). Sign-off run 74 recorded its figures (SIGNOFF PASS, 30
-passed), and run 75 (``--release``) on the release commit ``9e74d52``
-ended in SIGNOFF PASS with nothing open (31 passed). The runs are recorded in ``runs/017_release_3.1.rst``.
+passed) on the layout that the release commit ``8613d1c`` rebuilds with
+the same final DEF. Run 77 (``--release``) on ``8613d1c`` ended in SIGNOFF
+PASS with nothing open (31 passed), and ``make signoff`` passed on all
+seven releases from a fresh clone of ``8613d1c`` (run 78). The runs are
+recorded in ``runs/017_release_3.1.rst`` and
+``runs/018_release_3.1_models.rst``.
 
 1. Deliverables
 ===============
@@ -28,7 +32,9 @@ The deliverables are those of release 3.0 (``doc/release_3.0.rst``,
 section 1) in ``handoff/release_3.1/``, made by ``make g1250-handoff`` and
 committed by ``make g1250-handoff-commit``. The LEF and the pin order equal
 3.0's byte for byte. The SDC differs from 3.0's only in the registers named
-by ``-reference_pin``, and the Liberty models are new. The picture is
+by ``-reference_pin``, and the Liberty models are new; their setup tables
+of ``rst_n`` and ``apb_rst_n`` are computed from the pins' bounds
+(specification, section 15.5). The picture is
 ``doc/mvr_layout_3.1.png`` (``make g1250-picture-final``). The GDS,
 netlist and SPEF files are not committed; ``make signoff`` rebuilds them
 and holds the final DEF to its SHA-256 in ``signoff/released.sha256``.
@@ -37,9 +43,10 @@ and holds the final DEF to its SHA-256 in ``signoff/released.sha256``.
 ===================================
 
 - RTL: ``eco/apb_reset.patch`` on the 1.3 copy (``mvr_cdc.v``,
-  ``mvr_apb.v``, ``mvr.v``, and a wrong comment taken out of
-  ``mvr_stream_in.v``), one flop more in the APB domain. Every other file
-  of the copy equals 1.3's (``make g1250-same-source``).
+  ``mvr_apb.v``, ``mvr.v``, a wrong comment taken out of
+  ``mvr_stream_in.v``, and the comment of ``mvr_reset_sync.v`` on what
+  ``port_reset`` reaches), one flop more in the APB domain. Every other
+  file of the copy equals 1.3's (``make g1250-same-source``).
 - Bench: ``eco/apb_reset_bench.patch`` adds the tests of both faults and of
   the core side's reset window to the ``apb_reset`` run. ``make
   g1250-bench-unmended`` runs them on the copy without the mend, where the
@@ -49,6 +56,8 @@ and holds the final DEF to its SHA-256 in ``signoff/released.sha256``.
   (specification, section 15.4).
 - Repair on the routed design: a hold margin of 10 ps, against 5 ps, after
   sign-off read a port hold path at FF 6.8 ps under the flow's extraction.
+- Hand-off views: the setup tables of the reset pins are computed from
+  their bounds (``model_latency_free_bounds``, ``flow/handoff_views.tcl``).
 - Sign-off configuration: the pin's paths to the APB write enables are a
   listed crossing (scheme ``other``, taken on its reason), and the views are
   held to ``handoff/release_3.1/``.
@@ -93,13 +102,12 @@ the synthesized one.
 4. Known weaknesses
 ===================
 
-- The hand-off Liberty models give the setup from ``apb_rst_n`` 37.26 ps
-  (SS) and 24.62 ps (FF) more slack than the block, on some 4.55 ns,
-  against the hand-off check's 5 ps. That pin's new paths to the APB
-  write enables are bounded without the capture clock's latency, which a
-  setup arc of the model cannot carry (by reasoning). The miss stands in
-  ``signoff/pending``, and ``make signoff-checks-3.1`` stops at it, so
-  ``make signoff`` does not pass at 3.1.
+- The setup tables of ``rst_n`` and ``apb_rst_n`` are computed by the
+  flow from the timer's paths, not written by the model writer. The
+  hand-off check compares each port's worst slack at the tables' first
+  point; ``rst_n``'s worst is its path to ``s_axis_tready``, so its
+  register table was compared with the block by hand at the first point
+  (within 0.04 ps, run 77), and no check compares the other points.
 - The mean clock arrival rests on a tree edited after the builder (its
   lone root buffer kept, the trunk buffer before it taken out) and on the
   root buffer's RVT cell, chosen on the routed layout's sign-off
@@ -122,7 +130,7 @@ the synthesized one.
   R2 stated too tightly, now corrected in the interface, the window of R3
   on the pin's new paths, and that a glitch on ``apb_rst_n`` can now drop
   a completed write (R4).
-- The proofs of 1.3 against 1.2 do not cover the four files of the mend;
+- The proofs of 1.3 against 1.2 do not cover the five files of the mend;
   the bench, coverage, mutants and the netlist's equivalence to the RTL do.
 - The control mutant ``u_seq.is_decision`` survives, as in every release;
   every memory figure rests on the kit's typical-only memory views.
@@ -130,12 +138,8 @@ the synthesized one.
 5. Not run
 ==========
 
-- ``make signoff`` for all seven releases from a fresh clone. The six other
-  layouts were rebuilt in the working checkout with the final scripts, and
-  every final DEF equalled its released SHA-256; their sign-off runs stand
-  from run 68. ``make signoff-3.1`` from a fresh clone (run 76) rebuilt
-  3.1's and 2.1's layouts with equal SHA-256 and signed 3.1 off, and its
-  project checks stopped at the listed hand-off miss.
+- The whole CI at ``8613d1c`` or later; its two 3.1 chains passed on
+  ``8e97939`` (``runs/ci.rst``).
 - Power at SS and FF, and flat timing of a top with 3.1's views.
 - The bench on the simulator in four states beyond the four-state check of
   the control outputs, and the new tests on netlists beyond sign-off's

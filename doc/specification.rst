@@ -1793,9 +1793,8 @@ few gates. The new paths from ``apb_rst_n`` to ``u_apb.apply_reg`` and
 period. The sign-off configuration lists them as a crossing of scheme
 ``other`` with its reason, which the crossings check takes without a
 structural test. That bound counts without the capture clock's latency,
-which the hand-off Liberty models cannot carry, so they give the setup
-from ``apb_rst_n`` up to 37.3 ps more slack than the block, on some 4.55 ns
-(``signoff/pending``). A fall of ``apb_rst_n`` within the setup and hold window
+and the hand-off models' setup tables of the pin are computed from it
+(section 15.5). A fall of ``apb_rst_n`` within the setup and hold window
 of an ``apb_clk`` edge can leave the block and the APB master judging the
 access at that edge differently, as for ``apb_pready`` in every release.
 
@@ -1806,8 +1805,9 @@ The copy in ``build/mvr_1250/src`` is release 3.0's (section 14.3) with
 ``eco/apb_reset.patch`` and ``eco/apb_reset_bench.patch`` on top. ``make
 g1250-same-source`` holds every other file equal to the 1.3 copy's byte for
 byte, so the proofs of release 1.3 against release 1.2 hold for the rest of
-3.1's RTL. The four files that the mend changes (``mvr.v``, ``mvr_apb.v``,
-``mvr_cdc.v`` and a comment in ``mvr_stream_in.v``) are covered by the
+3.1's RTL. The five files that the mend changes (``mvr.v``, ``mvr_apb.v``,
+``mvr_cdc.v``, and comments in ``mvr_reset_sync.v`` and
+``mvr_stream_in.v``) are covered by the
 bench, coverage and mutants on the copy and by the netlist's equivalence to
 the RTL. The bench patch adds the tests of both faults and of the core
 side's window to the ``apb_reset`` run (``tb/README.rst`` of the copy), and
@@ -1853,3 +1853,13 @@ abstract, pin order and constraints at 800 ps and its mean clock arrival
 held to 1.2's reference. Its ports behave as those of release 3.0 but at an
 APB reset (section 15.1). Its timing views, power and SLVT share are its
 own (``doc/integration.rst``, section 15).
+
+Both reset pins are bounded by ``set_max_delay -ignore_clock_latency``,
+from the pin's ideal edge to each register's data pin without the capture
+clock's latency. A Liberty setup arc counts from the block's clock pin, so
+the hand-off models' setup tables of ``rst_n`` and ``apb_rst_n`` are
+computed from the bounds (``model_latency_free_bounds`` in
+``flow/mvr_1250_settings.tcl``, ``flow/handoff_views.tcl``): each entry is
+the latest data arrival plus setup over the pin's paths to registers, with
+that entry's pin and clock-port transitions. The pins' paths to output
+ports are the models' arcs through the block, as for every other port.

@@ -154,6 +154,13 @@ the check follow that cell.
      - 4
      - 35
 
+On ``8e97939``, after 3.1's reset tables and the comment in its RTL
+patch, only 3.1's two chains ran (``make ci CI_CHAINS="3.1_SIM 3.1"``), in
+a fresh clone with an empty environment but for the kit and tool
+locations, at the lowest priority beside ``make signoff`` (run 78): 8
+passed, 0 failed, in 784 s (``ci-sim-1250`` 682 s, ``g1250-early`` 478 s).
+The other chains were not run at this commit.
+
 2. Release 3.0
 ==============
 

@@ -96,6 +96,8 @@ Run    Stage         RTL cells   WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 74     3.1 sign-off  46,503      +25.6     0          +7.2      0         0      8,434.5     ``017_release_3.1.rst``
 75     3.1 sign-off  46,503      +25.6     0          +7.2      0         0      8,434.5     ``017_release_3.1.rst``
 76     3.1 levels    46,503      +25.6     0          +7.2      0         0      8,434.5     ``017_release_3.1.rst``
+77     3.1 sign-off  46,503      +25.6     0          +7.2      0         0      8,434.5     ``018_release_3.1_models.rst``
+78     all levels    46,503      +25.6     0          +7.2      0         0      8,434.5     ``018_release_3.1_models.rst``
 =====  ============  ==========  ========  =========  ========  ========  =====  ==========  =====================================
 
 Hold before the clock tree is shown for reference only, since the tree and
@@ -169,7 +171,11 @@ timed on sign-off's extraction alone; 73 gave the second trunk buffer and
 the root buffer their LVT cell and was signed off with ``--record``
 (replaced), failing hold at FF; 74, with the RVT root buffer and a hold
 margin of 10 ps, recorded the figures; 75 was the release run; and 76 ran
-the release's sign-off from a fresh clone.
+the release's sign-off from a fresh clone. Runs 77 and 78 are those of
+3.1's hand-off models: 77 rebuilt 3.1 with the reset pins' setup tables
+computed from their bounds, to the same final DEF, and was its release
+run; 78 was ``make signoff`` from a fresh clone (its row gives the 3.1
+figures).
 
 2. Size
 =======

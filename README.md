@@ -11,7 +11,7 @@ take any of them; all are signed off at SS, 0.63 V, 100 C.
 
 | Product | Release | Commit | Clock | Power on the workload (TT) |
 |---|---|---|---|---|
-| 1.25 GHz grade, APB reset mended | 3.1 | `9e74d52` | 800 ps | 85.68 mW (stated, no goal) |
+| 1.25 GHz grade, APB reset mended | 3.1 | `8613d1c` | 800 ps | 85.68 mW (stated, no goal) |
 | Low-power 1.2 GHz grade | 2.1 | `9d47cdc` | 833 ps | 81.95 mW |
 | 1.2 GHz grade | 2.0 | `3556806` | 833 ps | 100.50 mW |
 | Low-power build | 1.3 | `ddb195f` | 889 ps | 75.78 mW |
@@ -32,10 +32,14 @@ releases' pictures are `doc/mvr_layout_*.png`.
 
 Release 3.1 is the 3.0 RTL with the APB reset mended at the clock crossing
 (`eco/apb_reset.patch`), built again at 800 ps with 3.0's flow, its clock
-tree edited after the tree builder (`flow/mvr_1250.mk`). The table gives
-its sign-off run 74 (`signoff run signoff/mvr_1250.toml --record`, SIGNOFF
-PASS, 30 passed), its release run 75 (`--release` on `9e74d52`, SIGNOFF PASS, 31 passed, nothing open), and the project's checks on its
-parasitics, beside release 3.0's runs 66 and 67. The limits are 3.0's.
+tree edited after the tree builder (`flow/mvr_1250.mk`), and its hand-off
+models' reset tables computed from the pins' bounds. The table gives its
+sign-off run 74 (`signoff run signoff/mvr_1250.toml --record`, SIGNOFF
+PASS, 30 passed) on the layout that the release commit `8613d1c` rebuilds
+with the same final DEF, its release run 77 (`--release` on `8613d1c`,
+SIGNOFF PASS, 31 passed, nothing open, the figures of run 74), and the
+project's checks on its parasitics (run 77), beside release 3.0's runs 66
+and 67. The limits are 3.0's.
 
 | Target | Limit | Release 3.1 | Release 3.0 |
 |---|---|---|---|
@@ -55,22 +59,25 @@ parasitics, beside release 3.0's runs 66 and 67. The limits are 3.0's.
 | Starting utilization | at most 54.6% | 54.40% | 54.49% |
 | Coverage, mutants | 90%; 85% and 70% | 100%, 98.7%; 100%, 95% | the same |
 | Scan shift, four-state outputs | 16 chains; no X or Z | 16 chains; none on RTL and netlist | the same |
-| Hand-off Liberty against the block | within 5 ps | +37.3 ps (SS), +24.6 ps (FF) at `apb_rst_n` setup (listed) | within |
+| Hand-off Liberty against the block | within 5 ps | within; reset pins -0.36 to +0.02 ps (SS), -0.19 to +0.01 ps (FF) | within |
 
 ## Closed and open
 
-Closed: release 3.1 at the sign-off command (runs 69 to 76,
-`doc/release_3.1.rst`), with releases 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0,
-whose layouts `make signoff` still rebuilds from committed files and
-compares with their released DEFs' SHA-256 (`doc/releases.rst` and each
-release note in `doc/`).
+Closed: release 3.1 at the sign-off command and the project's checks
+(runs 69 to 78, `doc/release_3.1.rst`), with releases 2.1, 2.0, 1.3, 1.2,
+1.1 and 1.0, all seven signed off again by `make signoff` from a fresh
+clone of `8613d1c`, which rebuilds each layout from committed files and
+compares it with its released DEF's SHA-256 (run 78, `doc/releases.rst`
+and each release note in `doc/`). The README's figures come from runs 74
+and 77 on the layout of `8613d1c`.
 
 Open, in a few lines (the whole list is `doc/open_items.rst`):
 
-- Release 3.1's hand-off Liberty models give the `apb_rst_n` setup 37.3 ps
-  (SS) and 24.6 ps (FF) more slack than the block, on 4.55 ns of slack,
-  so `make signoff-checks-3.1` fails at the hand-off check
-  (`signoff/pending`).
+- In releases 1.0 to 2.1 the models' setup arcs of `rst_n` and
+  `apb_rst_n` to their synchronizers take the capture clock's latency as
+  slack (238 ps at `rst_n` at SS on 3.1's layout before its mend); each
+  port's worst slack through the models is right. Release 3.1's reset
+  tables are compared with the block by a check only at their first point.
 - Release 2.1 misses port hold against the reference by 1.03 ps at FF at
   `scan_in[13]`: a top must give that port 1.1 ps of minimum delay
   (`signoff/pending`, `doc/integration.rst` section 14.4).
@@ -89,7 +96,8 @@ The test command, which CI runs (`.ci/run`), is:
 
 It runs 29 steps in ten chains side by side, each step in a make of its
 own, and ends with `ci: N passed, N failed` (29 passed in 1,221 s from a
-fresh clone of `20ad527`; steps and times in `runs/ci.rst`).
+fresh clone of `20ad527`; at `8e97939` only release 3.1's two chains ran,
+8 passed in 784 s; steps and times in `runs/ci.rst`).
 
 `make signoff` rebuilds all seven releases from the committed files:
 1.0 from the RTL and its ECOs 1.1 and 1.2 in one lane at 4 threads, the
@@ -97,12 +105,10 @@ builds from RTL (2.0, 1.3, 2.1, 3.1) in another at 8, then signs each off
 with `signoff run` one at a time beside the previous release's project
 checks (clock tree, port slack against the reference, SLVT, utilization,
 scan, four-state, hand-off views, path reports), at most 12 threads on 15
-cores. It passed on every release from a fresh clone of `dcb10ae` at
-release 3.0 (run 68). At release 3.1 it stops at 3.1's listed hand-off
-miss. From a fresh clone, `make signoff-3.1` rebuilt 3.1 and 2.1 with
-their released SHA-256 and ended its sign-off run in SIGNOFF PASS (run 76), and
-the other six layouts, rebuilt in the working checkout, equal theirs
-(`doc/build.rst`).
+cores. From a fresh clone of the release commit `8613d1c` it passed on
+every release in 17,290 s (run 78): each rebuilt final DEF equalled its
+released SHA-256, each sign-off run ended in SIGNOFF PASS, and each
+release's project checks passed (`doc/build.rst`).
 
 The project needs the sign-off command `signoff`, the tools named in
 `tools/README.rst` (with which tool runs each step), Verilator, OpenROAD,
